@@ -455,6 +455,7 @@ module atc
   atc_csr_axi u_csr_axi (
     .clk              (clk_csr),
     .rst_n            (csr_rst_n),
+    .test_enable      (scan_en),
     .core_rst_active  (core_rst_active),
     .csr_awvalid      (csr_awvalid),
     .csr_awready      (csr_awready),
@@ -486,6 +487,7 @@ module atc
   atc_csr_regs u_csr_regs (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .cmd_req          (cmd_req),
     .cmd_write        (cmd_write),
     .cmd_addr         (cmd_addr),

@@ -1,0 +1,264 @@
+===========================================
+ATC design specification
+===========================================
+
+The ATC is the global-address translation cache of the fabric interface. One
+instance serves the chip's four transport engines. It translates a 12-bit job
+context and a 64-bit global address into a home node, a node-local address and
+permissions, from segment descriptors that it caches from a two-level table in
+memory. It is one flat block, ``atc``, on ASAP7 at 1.125 GHz, with 18 SRAM
+macros. The ports, registers, formats and the outcome of every conflict are
+specified in the ATC interface specification; this document
+gives the structure behind them, the floorplan and the clocking, and derives the
+main sizes and margins.
+
+The segment descriptor and the shootdown follow the variable-length segments of
+*Flexible Virtual Segmentation for Large Memory Systems* (sections IV and V):
+each segment has a base, a limit and permissions, hardware caches descriptors
+from a system table, and remapping flushes them.
+
+1 Structure
+===========
+
+1.1 Units
+---------
+
+The block is built from the units listed below, one module in one file each.
+
+==================  =====  ============================================================
+Unit                Count  Function
+==================  =====  ============================================================
+atc_req_port        4      Ingress register and skid, response credits, key hash, one
+                           request queue per bank
+atc_req_xbar        1      Round-robin arbiter per bank over the four ports
+atc_bank            4      Tag read and compare, pseudo-LRU, descriptor read, parity
+                           check, fill path, shootdown sweep, miss queue
+atc_dist_pool       1      Grants distribution pipelines to bank hits and walker results
+atc_dist_pipe       2 to 4 Block index, limit check, reciprocal multiply, remainder,
+                           node and node-local address
+atc_rsp_xbar        1      Routes pipeline results to the response port of the request
+atc_rsp_port        4      Response slots written by every pipeline in one cycle,
+                           egress register
+atc_walker          1      Eight walks, miss entries, root-pointer cache, fills, faults
+atc_csr_axi         1      AXI4-Lite front end on clk_csr
+atc_csr_regs        1      Registers, counters, command answer, shootdown sequencing
+atc_passthrough     1      Two register stages of the 288-bit payload bus
+atc_reset_pipe      2      Reset register and pipeline of each clock
+==================  =====  ============================================================
+
+SRAMs and clock gates are instantiated only through the wrappers
+``atc_sram_tag``, ``atc_sram_desc``, ``atc_sram_root`` and ``atc_clock_gate``.
+The number of distribution pipelines is the parameter ``NUM_DIST_PIPES`` of
+``atc_pkg``.
+
+1.2 Lookup pipeline
+-------------------
+
+A hit passes the registers listed below, counted from the edge that accepts the
+request (edge 0).
+
+====  ===================================================  =================
+Edge  Register                                             Unit
+====  ===================================================  =================
+0     Ingress register                                     atc_req_port
+1     Request queue of the bank, response slot allocated   atc_req_port
+2     Bank input register (crossbar in front)              atc_bank
+3     Tag macros capture the set                           atc_bank
+4     Compare result (hit, way)                            atc_bank
+5     Descriptor macro captures {set, way bit 0}           atc_bank
+6     Descriptor record, parity checked                    atc_bank
+7     Pipeline stage 1: block index, limit, k              atc_dist_pipe
+8     Stage 2: partial products, carry-save                atc_dist_pipe
+9     Stage 3: final add, quotient                         atc_dist_pipe
+10    Stage 4: quotient times count                        atc_dist_pipe
+11    Stage 5: remainder and joint correction              atc_dist_pipe
+12    Stage 6: node and node-local address                 atc_dist_pipe
+13    Response slot (response crossbar in front)           atc_rsp_port
+14    Egress register                                      atc_rsp_port
+====  ===================================================  =================
+
+The engine can take the response at edge 15, so the uncontended hit latency is
+15 cycles for every port and bank, one below the limit of 16. Every bank has the
+same stages, and the pool grants a pipeline in the cycle of the descriptor read,
+so no pair of port and bank differs.
+
+The pool grants a bank's hit in the cycle in which the bank would read the
+descriptor, and reserves a pipeline for the cycle two later, when the descriptor
+record is registered. A bank that is not granted holds the hit at its compare
+register. With four pipelines every bank is granted every cycle unless the
+walker has waited four cycles, when one pipeline is kept for it.
+
+1.3 Flow control
+----------------
+
+Flow control between units is valid/ready with registered readys. The grants of
+the request crossbar and of the pool are the only signals that go back to a
+unit in the same cycle, and both are computed from registered state. A response
+slot is reserved for every lookup when it is accepted (credits), so the
+pipelines never stall and one engine that holds its response ready low stops
+only its own port.
+
+1.4 Bank
+--------
+
+A bank holds 128 sets of four ways. The tags sit in two 128x64 macros (ways 0
+and 1 in one word, ways 2 and 3 in the other), the descriptors in two 256x128
+macros (the macro is way bit 1, the address {set, way bit 0}). The valid bits
+(512) and a tree pseudo-LRU (three bits a set) are kept in flip-flops, so an
+invalidation never writes a macro and no initialization runs after reset.
+
+A fill takes three cycles with priority at the macros: F0 re-reads both tag
+words of the set, F1 chooses the way (the way that already holds the key, else
+the lowest invalid way, else the pseudo-LRU victim), and F2 writes the tag word
+and the descriptor in the same cycle and sets the valid bit. New tag reads of
+lookups are held from F0 to F2. A lookup whose tag read came before F0 reads its
+descriptor by F1, before the write, so a lookup never reads a descriptor of a
+way rewritten after its compare. Only fills write tag words, one at a time per
+bank, each from its own re-read, so no word is written back from a stale read.
+
+A parity error in a cached descriptor clears the way's valid bit and sends the
+lookup to the walker as a miss. A miss leaves the bank through a small miss
+queue without stalling later hits.
+
+1.5 Walker
+----------
+
+The walker has eight walks, one per memory-read id, and sixteen miss entries. A
+miss whose key equals that of a walk in progress that will fill parks on it and
+reads no memory. Otherwise it waits, and the oldest waiting entry starts a walk
+when one is free. A walk reads the root pointer (from the root-pointer cache or
+the context table), the level-1 entry and the descriptor. At its end every
+entry parked on it goes to the pool with its result, and a good descriptor is
+sent to the bank's fill path.
+
+A walk is freed only when its fill has been taken, no entry is parked on it and
+16 cycles have passed since it ended. Misses that compared before the fill was
+written and reach the walker within that time park on it. A miss that reaches
+the walker later walks again, which costs a second table read of that key and
+nothing else. The walker never sends a miss back through a bank, so the miss
+path has no loop through the bank's input: the fill path has its own macro
+priority, results have reserved response slots, and a full miss queue stalls
+only new lookups of that bank.
+
+1.6 Shootdown
+-------------
+
+A shootdown of context C runs from the command (a write of SD_CMD) to its
+completion. During it every lookup of C that reaches a bank's compare is a miss;
+every walk of C, started before or during it, is no-fill and takes no further
+parked entry; fills and root-pointer writes of C are blocked in the cycle in
+which the command is seen; the root-pointer set of C is invalidated. Each bank
+waits until its fill path is idle and then reads the tags of its 128 sets,
+clearing the valid bit of every way of C. The sweep uses tag-read cycles that no
+lookup needs, and at least one in four. An epoch bit, toggled by each command,
+is kept with every lookup from its acceptance, and the shootdown completes when
+all sweeps are done and no lookup of the old epoch is waiting in an ingress, a
+response slot or an egress register.
+
+1.7 CSR command path
+--------------------
+
+The AXI4-Lite front end is the only logic on clk_csr. It hands a command to the
+core as held registers with a request toggle; the core performs it when the
+toggle differs from its answer toggle, and answers by copying the request
+toggle. A CSR reset alone keeps the request toggle and the held command, so a
+command in flight completes in the core and nothing is issued twice; the AXI
+readys stay low until the answer toggle equals the request toggle. A core reset
+alone copies the request toggle into the answer toggle and answers a command in
+flight with SLVERR. The request toggle is cleared only when both domains are in
+reset.
+
+2 Sizes and margins
+===================
+
+2.1 Response credits
+--------------------
+
+A port that sends one lookup a cycle needs at least as many credits as the hit
+latency (15) to keep going. A miss holds its credit for a walk, about 105 cycles
+with a root-pointer hit. At 0.75 lookups a cycle a port and 2% misses, 0.75 x 0.02
+x 105 = 1.6 credits are held by misses on average. Sixteen credits a port cover
+the full rate of hits with one to spare; the performance model's figures are in
+section 5.
+
+2.2 Walker
+----------
+
+A walk with a root-pointer hit reads two entries of 50 cycles each, plus about 5
+cycles in the block: about 105 cycles, and 155 with a root miss. Eight walks give
+8 / 105 = 0.076 walks a cycle, against 3.0 x 0.02 = 0.06 needed at the target
+rate. This holds only when most contexts hit in the root-pointer cache, as in
+the measured workload (256 live contexts, at most two per root set).
+
+2.3 Multiply
+------------
+
+The block index has at most 24 bits and the reciprocal 25, so the product has
+49 bits. The rounded-up reciprocal gives an error below 2^-k <= 1/count, so the
+quotient is exact for every index below 2^24, and the joint correction of q and
+r never acts for a correct descriptor.
+
+3 Floorplan
+===========
+
+3.1 Outline
+-----------
+
+The macros take 15,530 um2: eight 128x64 tag macros of 16.72 x 21.60 um, eight
+256x128 descriptor macros of 16.72 x 84.00 um and two 256x64 root-pointer macros
+of 16.72 x 42.00 um. The core is a rectangle 1.4 times as wide as it is high,
+sized for 50% utilization at the first placement (standard cells with scan flops,
+before the clock tree and repair, plus the macros).
+
+3.2 Placement
+-------------
+
+The banks ring the crossbar. Bank 0 sits in the south-west corner, bank 1
+north-west, bank 2 north-east and bank 3 south-east, each against the west or
+east edge with its macro pins (left edge, M4) facing the core, the west ones
+mirrored. A bank's four macros form a block about 60 um wide and 84 um tall with
+5 um channels. The bands between the west banks and between the east banks at
+mid-height hold the pass-through pins, so the bus crosses the core on horizontal
+layers while the crossbar runs north-south on vertical ones. The first
+pass-through stage sits at the west pins and the second at the east pins. The
+request queues and crossbar sit at the centre, the distribution pipelines
+between the centre and the south edge, the response and engine port registers
+along the south edge, and the walker with the two root-pointer macros at the
+north edge beside the memory-read and CSR pins. Soft blockages keep logic out of
+the channels between macros.
+
+3.3 Pins
+--------
+
+Engine ports are on the south edge in engine order, engine 0 to the west, each
+response beside its request. The memory-read port, the CSR port, the clocks,
+the resets and the scan ports are on the north edge. pt_in is at mid-height on
+the west edge and pt_out at mid-height on the east edge.
+
+3.4 Power
+---------
+
+Signals use M1 to M7. The supply grid has rails on M1 and M2 and a mesh of M8
+(horizontal) and M9 (vertical) straps, with via stacks to the rails and to the
+macros' M4 supply pins. The static drop limit is 3% of the supply on each rail,
+at the workload's power with 4.0 mW for each 256x128, 2.0 mW for each 128x64 and
+2.5 mW for each 256x64 macro (53 mW of macros in all).
+
+4 Clocking
+==========
+
+clk_core enters on the north edge and its tree is balanced across the registers.
+The macro clock pins are clocked ahead of the registers by about the macros' 50 ps
+hold time, so their 1,836 inputs do not each need hold buffers. Every register
+group with an enable is behind an ``atc_clock_gate``. Port registers are kept
+within the sign-off port-skew window. The clk_csr tree is local to the AXI front
+end. In shift mode both clock ports are driven at 200 MHz, and the clock gates
+are transparent while scan_en is 1.
+
+5 Verification
+==============
+
+The testbench is self-checking against a SystemVerilog reference model of the
+translation, and its runs are listed in section 6. The message and bank-pipeline protocols are
+model-checked (``model/``), and a cycle-level performance model (``perf/``)
+sizes the queues and credits.
