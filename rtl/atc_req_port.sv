@@ -106,26 +106,33 @@ module atc_req_port
   // Head, hash and slot allocation
   // --------------------------------------------------------------------------
 
-  // with both entries held, the older one is the next to be written
-  logic              head_index;
-  logic              head_valid;
-  logic [11:0]       head_ctx;
-  logic [27:0]       head_seg;
-  logic [35:0]       head_offset;
-  logic [8:0]        head_hash;
-  logic [1:0]        head_bank;
+  // Each entry is hashed and checked against its queue on its own, so only
+  // the choice of the head is left on the path to alloc_valid.
+  logic [8:0]           entry_hash [2];
+  logic [1:0]           entry_fits;
+  logic                 head_index;
+  logic [11:0]          head_ctx;
+  logic [27:0]          head_seg;
+  logic [35:0]          head_offset;
+  logic [8:0]           head_hash;
+  logic [1:0]           head_bank;
   logic [NUM_BANKS-1:0] queue_write;
   logic [NUM_BANKS-1:0] queue_full;
 
+  for (genvar k = 0; k < 2; k++) begin : g_hash
+    assign entry_hash[k] = key_index(entry_ctx[k], entry_gaddr[k][63:36]);
+    assign entry_fits[k] = !queue_full[entry_hash[k][1:0]];
+  end
+
+  // with both entries held, the older one is the next to be written
   assign head_index  = (entry_held[0] && entry_held[1]) ? write_index : entry_held[1];
-  assign head_valid  = |entry_held;
   assign head_ctx    = entry_ctx[head_index];
   assign head_seg    = entry_gaddr[head_index][63:36];
   assign head_offset = entry_gaddr[head_index][35:0];
-  assign head_hash   = key_index(head_ctx, head_seg);
+  assign head_hash   = entry_hash[head_index];
   assign head_bank   = head_hash[1:0];
 
-  assign alloc_valid = head_valid && !queue_full[head_bank];
+  assign alloc_valid = entry_held[head_index] && entry_fits[head_index];
   assign alloc_slot  = free_slot;
   assign alloc_tag   = entry_tag[head_index];
   assign alloc_epoch = entry_epoch[head_index];

@@ -59,8 +59,13 @@ module atc_req_xbar
       end
     end
 
+    // the winner's index is the port, whatever the queue carries there
+    always_comb begin
+      bank_in[b]      = selected;
+      bank_in[b].port = winner;
+    end
+
     assign bank_in_valid[b] = |request;
-    assign bank_in[b]       = selected;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -119,12 +119,12 @@ module atc_rsp_port
   // Egress selection
   // --------------------------------------------------------------------------
 
-  // round robin over ready slots, starting at the slot after the last one taken
-  logic [SLOT_W-1:0]    next_pointer;
+  // Round robin over ready slots. upper_mask marks the slots after the one
+  // taken last, which are tried first.
   logic [NUM_SLOTS-1:0] upper_mask;
+  logic [NUM_SLOTS-1:0] upper_mask_next;
   logic [NUM_SLOTS-1:0] upper_ready;
   logic [NUM_SLOTS-1:0] pick;
-  logic [SLOT_W-1:0]    pick_index;
   logic                 any_ready;
   logic                 egress_load;
   egress_t              egress_next;
@@ -132,31 +132,31 @@ module atc_rsp_port
   logic                 egress_epoch;
   logic                 egress_clock;
 
-  always_comb begin
-    for (int i = 0; i < NUM_SLOTS; i++) begin
-      upper_mask[i] = (SLOT_W'(i) >= next_pointer);
-    end
-  end
-
   assign upper_ready = slot_ready & upper_mask;
   assign any_ready   = |slot_ready;
 
   always_comb begin
-    pick       = '0;
-    pick_index = '0;
+    pick = '0;
     for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
       if (slot_ready[i]) begin
-        pick       = '0;
-        pick[i]    = 1'b1;
-        pick_index = SLOT_W'(i);
+        pick    = '0;
+        pick[i] = 1'b1;
       end
     end
     for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
       if (upper_ready[i]) begin
-        pick       = '0;
-        pick[i]    = 1'b1;
-        pick_index = SLOT_W'(i);
+        pick    = '0;
+        pick[i] = 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    logic passed;
+    passed = 1'b0;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      upper_mask_next[i] = passed;
+      passed             = passed | pick[i];
     end
   end
 
@@ -203,16 +203,25 @@ module atc_rsp_port
   // A slot released at this edge is left out of free_slot until the next one.
   // The request port sees the release a cycle later still, so no lookup can
   // be waiting for that slot, and the engine's ready stays off this path.
-  logic [NUM_SLOTS-1:0] free_after;
-  logic [SLOT_W-1:0]    free_slot_next;
+  // Both candidates come from registers, and the late alloc_valid only
+  // chooses between them.
+  logic [NUM_SLOTS-1:0] free_now;
+  logic [NUM_SLOTS-1:0] free_other;
+  logic [SLOT_W-1:0]    free_first;
+  logic [SLOT_W-1:0]    free_second;
 
-  assign free_after = ~slot_busy & ~slot_alloc;
+  assign free_now   = ~slot_busy;
+  assign free_other = free_now & ~(NUM_SLOTS'(1) << alloc_slot);
 
   always_comb begin
-    free_slot_next = '0;
+    free_first  = '0;
+    free_second = '0;
     for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
-      if (free_after[i]) begin
-        free_slot_next = SLOT_W'(i);
+      if (free_now[i]) begin
+        free_first = SLOT_W'(i);
+      end
+      if (free_other[i]) begin
+        free_second = SLOT_W'(i);
       end
     end
   end
@@ -221,7 +230,7 @@ module atc_rsp_port
     if (!rst_n) begin
       slot_busy     <= '0;
       slot_ready    <= '0;
-      next_pointer  <= '0;
+      upper_mask    <= '1;
       eng_rsp_valid <= 1'b0;
       release_valid <= 1'b0;
       free_slot     <= '0;
@@ -230,9 +239,9 @@ module atc_rsp_port
       slot_ready    <= (slot_ready | (slot_write & slot_busy)) & ~slot_take;
       eng_rsp_valid <= any_ready || (eng_rsp_valid && !eng_rsp_ready);
       release_valid <= egress_load;
-      free_slot     <= free_slot_next;
+      free_slot     <= alloc_valid ? free_second : free_first;
       if (egress_load) begin
-        next_pointer <= pick_index + SLOT_W'(1);
+        upper_mask <= upper_mask_next;
       end
     end
   end
