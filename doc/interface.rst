@@ -110,8 +110,9 @@ integration notes.
 
 Both resets are synchronous and active low, and each is sampled by its own clock.
 A reset must be held for at least 8 cycles of its clock. Inside the block each is
-registered and passed through a short reset pipeline, so the block leaves reset a
-few cycles after the port is released. No port accepts a transfer while the logic
+registered and passed through a short reset pipeline, so the block enters and
+leaves reset two cycles after the port changes, and its readys rise one cycle
+after that. No port accepts a transfer while the logic
 behind it is in reset.
 
 The behaviour of each reset alone is given below.
@@ -122,9 +123,11 @@ Reset             Effect
 rst_core_n alone  Clears all lookup, walk, cache and register state (valid bits, counters,
                   context table base, shootdown state). Lookups and walks in flight are
                   dropped and never answered. Every eng<i>_req_ready, mem_rsp_ready and the
-                  CSR port's readys are 0 from the first cycle of the reset until the block
-                  has left it. A CSR command in flight at the core is answered with SLVERR.
-                  mem_req_valid and every eng<i>_rsp_valid are 0 during the reset.
+                  CSR port's readys fall within four cycles of the first edge that samples
+                  the reset, and stay 0 until the block has left it; a lookup accepted in
+                  those first cycles is dropped like any other in flight. A CSR command in
+                  flight at the core is answered with SLVERR. mem_req_valid and every
+                  eng<i>_rsp_valid are 0 from then until the block has left reset.
                   The memory subsystem is reset together with the core, so no read response
                   of a dropped walk arrives afterwards.
 rst_csr_n alone   Aborts the AXI4-Lite transaction in progress: it gets no response. A command
