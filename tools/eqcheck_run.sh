@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eqcheck_run.sh : Equivalence job of a netlist against the RTL
+# ============================================================================
+#
+# tools/eqcheck_run.sh NETLIST WORK_DIR DESIGN_JSON THREADS [STAGES_DIR]
+set -euo pipefail
+
+netlist=$1
+work=$2
+design_json=$3
+threads=$4
+stages=${5:-}
+
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+
+# slow-corner views of every flavour, SRAM views last
+libs=()
+for vt in LVT RVT SLVT; do
+  for group in SEQ INVBUF SIMPLE AO OA; do
+    libs+=("$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)")
+  done
+done
+for sram in fakeram7_128x64 fakeram_256x128 fakeram_256x64; do
+  libs+=("$platform/lib/NLDM/$sram.lib")
+done
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+mkdir -p "$work/in"
+work=$(realpath "$work")
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+
+# reference
+gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${files[@]}" \
+  > "$work/ref.log" 2>&1
+cp "$netlist" "$work/in/net.v"
+hints=""
+if [[ -n "$stages" ]]; then
+  rm -rf "$work/in/stages"
+  cp -r "$stages" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
+
+liberty=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_csr']
+control_rule: off
+constants: {scan_en: 0}
+threads: $threads
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+$hints
+JOB
+
+cd "$work"
+eqcheck --config job.yaml
