@@ -58,12 +58,11 @@ module atc_walker
     WS_ROOT_RD  = 4'd2,
     WS_CTX_REQ  = 4'd3,
     WS_CTX_WAIT = 4'd4,
-    WS_ROOT_WR  = 4'd5,
-    WS_L1_REQ   = 4'd6,
-    WS_L1_WAIT  = 4'd7,
-    WS_L2_REQ   = 4'd8,
-    WS_L2_WAIT  = 4'd9,
-    WS_DONE     = 4'd10
+    WS_L1_REQ   = 4'd5,
+    WS_L1_WAIT  = 4'd6,
+    WS_L2_REQ   = 4'd7,
+    WS_L2_WAIT  = 4'd8,
+    WS_DONE     = 4'd9
   } walk_state_e;
 
   typedef enum logic [1:0] {
@@ -77,11 +76,15 @@ module atc_walker
   // --------------------------------------------------------------------------
 
   function automatic logic [NW-1:0] lowest_walk(input logic [NW-1:0] req);
-    lowest_walk = req & (~req + NW'(1));
+    for (int i = 0; i < NW; i++) begin
+      lowest_walk[i] = req[i] && ((req & ((NW'(1) << i) - NW'(1))) == '0);
+    end
   endfunction
 
   function automatic logic [NE-1:0] lowest_entry(input logic [NE-1:0] req);
-    lowest_entry = req & (~req + NE'(1));
+    for (int i = 0; i < NE; i++) begin
+      lowest_entry[i] = req[i] && ((req & ((NE'(1) << i) - NE'(1))) == '0);
+    end
   endfunction
 
   // round robin, ptr is the first index to favour
@@ -158,6 +161,7 @@ module atc_walker
   logic                  rd_valid_q;
   logic [WALK_W-1:0]     rd_walk_q;
   logic [11:0]           rd_ctx_q;
+  logic [1:0]            rd_set_valid_q;
 
   // memory port
   logic [WALK_W-1:0]     mem_ptr_q;
@@ -166,12 +170,12 @@ module atc_walker
   logic                  rsp_err_q;
   logic [127:0]          rsp_data_q;
 
-  // fill register
-  logic                  fill_valid_q;
-  logic [WALK_W-1:0]     fill_walk_q;
-  logic [8:0]            fill_index_q;
-  logic [11:0]           fill_ctx_q;
-  logic [WALK_W-1:0]     fill_ptr_q;
+  // walk being drained to the pool and its bank
+  logic                  drain_valid_q;
+  logic [WALK_W-1:0]     drain_walk_q;
+  logic [8:0]            drain_index_q;
+  logic [30:0]           drain_tag_q;
+  logic [WALK_W-1:0]     drain_ptr_q;
 
   // result register
   logic                  res_valid_q;
@@ -185,13 +189,18 @@ module atc_walker
   logic [NE-1:0]         entry_ready;
   logic [NW-1:0]         walk_free;
   logic [NW-1:0]         walk_done;
+  logic [NW-1:0]         walk_fault;
   logic [NW-1:0]         walk_parked;
+  logic [NW-1:0]         walk_release;
+  logic [NW-1:0]         walk_shoot;
   logic [NE-1:0]         entry_before [NE];
+  logic                  sd_active_q;
 
   always_comb begin
     for (int w = 0; w < NW; w++) begin
       walk_free[w] = (walk_state_q[w] == WS_FREE);
       walk_done[w] = (walk_state_q[w] == WS_DONE);
+      walk_fault[w] = walk_done[w] && (walk_status_q[w] != ST_OK);
     end
 
     walk_parked = '0;
@@ -202,6 +211,26 @@ module atc_walker
       if (entry_state_q[e] == ES_PARKED) begin
         walk_parked[entry_walk_q[e]] = 1'b1;
       end
+    end
+
+    for (int w = 0; w < NW; w++) begin
+      walk_release[w] = walk_done[w] && (walk_linger_q[w] == '0) && !walk_fill_q[w] && !walk_parked[w];
+    end
+  end
+
+  // A walk that starts in the last cycle of a shootdown is still marked, one
+  // cycle later, so the start itself needs no compare.
+  always_comb begin
+    for (int w = 0; w < NW; w++) begin
+      walk_shoot[w] = !walk_free[w] && (sd_active || sd_active_q) && (walk_ctx_q[w] == sd_ctx);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sd_active_q <= 1'b0;
+    end else begin
+      sd_active_q <= sd_active;
     end
   end
 
@@ -299,20 +328,21 @@ module atc_walker
   logic [NE-1:0]         alloc_onehot;
   logic [NW-1:0]         intake_match;
   logic                  intake_gate;
+  logic [NW-1:0]         intake_open;
   logic                  intake_park;
   logic [WALK_W-1:0]     intake_walk;
-  logic [NW-1:0]         intake_hold;
 
   always_comb begin
     alloc_onehot = lowest_entry(entry_free);
     for (int w = 0; w < NW; w++) begin
-      intake_match[w] = !walk_free[w] && !walk_nofill_q[w] &&
+      intake_match[w] = !walk_free[w] && !walk_nofill_q[w] && !walk_fault[w] &&
                         (walk_ctx_q[w] == intake_ctx_q) && (walk_seg_q[w] == intake_seg_q);
     end
     intake_gate = sd_active && (intake_ctx_q == sd_ctx);
-    intake_park = intake_valid_q && (|intake_match) && !intake_gate;
-    intake_walk = walk_index(lowest_walk(intake_match));
-    intake_hold = intake_park ? lowest_walk(intake_match) : '0;
+    // a walk freed at this edge takes no entry, the miss waits instead
+    intake_open = intake_match & ~walk_release;
+    intake_park = intake_valid_q && (|intake_open) && !intake_gate;
+    intake_walk = walk_index(lowest_walk(intake_open));
   end
 
   // ==========================================================================
@@ -325,7 +355,6 @@ module atc_walker
   logic [WALK_W-1:0]     start_walk;
   logic [11:0]           start_ctx;
   logic [27:0]           start_seg;
-  logic                  start_nofill;
 
   // Starts are held in the cycle of a scan, so an entry is never parked by
   // the scan and chosen to start a walk at the same edge.
@@ -345,7 +374,6 @@ module atc_walker
         start_seg = start_seg | entry_seg_q[e];
       end
     end
-    start_nofill = sd_active && (start_ctx == sd_ctx);
   end
 
   logic [NE-1:0]         scan_hit;
@@ -383,23 +411,116 @@ module atc_walker
   end
 
   // ==========================================================================
+  // Memory-read response
+  // ==========================================================================
+
+  logic rsp_take;
+  logic rsp_clk;
+
+  assign rsp_take = mem_rsp_valid && mem_rsp_ready;
+
+  atc_clock_gate u_gate_rsp (
+    .clk         (clk),
+    .enable      (rsp_take),
+    .test_enable (test_enable),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_id_q   <= mem_rsp_id;
+    rsp_err_q  <= mem_rsp_err;
+    rsp_data_q <= mem_rsp_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_rsp_ready <= 1'b0;
+      rsp_valid_q   <= 1'b0;
+    end else begin
+      mem_rsp_ready <= 1'b1;
+      rsp_valid_q   <= rsp_take;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response check, one walk step
+  // --------------------------------------------------------------------------
+
+  walk_state_e           rsp_state;
+  logic                  rsp_use;
+  logic                  rsp_high;
+  logic [63:0]           rsp_half;
+  logic [2:0]            rsp_status;
+  logic                  rsp_fault;
+  logic                  rsp_end;
+  walk_state_e           rsp_next;
+  logic [127:0]          rsp_wdata;
+
+  always_comb begin
+    rsp_state = walk_state_q[rsp_id_q];
+    rsp_use   = rsp_valid_q &&
+                ((rsp_state == WS_CTX_WAIT) || (rsp_state == WS_L1_WAIT) || (rsp_state == WS_L2_WAIT));
+    rsp_high  = (rsp_state == WS_CTX_WAIT) ? walk_ctx_q[rsp_id_q][0] : walk_seg_q[rsp_id_q][14];
+    rsp_half  = rsp_high ? rsp_data_q[127:64] : rsp_data_q[63:0];
+
+    // parity is checked ahead of the valid bit, which it covers
+    rsp_status = ST_OK;
+    if (rsp_err_q) begin
+      rsp_status = ST_MEMERR;
+    end else if (rsp_state == WS_CTX_WAIT) begin
+      if (!ctx_entry_valid(rsp_half)) begin
+        rsp_status = ST_CONTEXT;
+      end
+    end else if (rsp_state == WS_L1_WAIT) begin
+      if (!l1_entry_valid(rsp_half)) begin
+        rsp_status = ST_SEGMENT;
+      end
+    end else begin
+      if (!desc_parity_ok(rsp_data_q)) begin
+        rsp_status = ST_PARITY;
+      end else if (!desc_valid(rsp_data_q)) begin
+        rsp_status = ST_DESC;
+      end
+    end
+    rsp_fault = (rsp_status != ST_OK);
+    rsp_end   = rsp_use && (rsp_fault || (rsp_state == WS_L2_WAIT));
+
+    if (rsp_fault) begin
+      rsp_next  = WS_DONE;
+      rsp_wdata = '0;
+    end else if (rsp_state == WS_CTX_WAIT) begin
+      rsp_next  = WS_L1_REQ;
+      rsp_wdata = {97'd0, ctx_entry_l1(rsp_half)};
+    end else if (rsp_state == WS_L1_WAIT) begin
+      rsp_next  = WS_L2_REQ;
+      rsp_wdata = {98'd0, l1_entry_l2(rsp_half)};
+    end else begin
+      rsp_next  = WS_DONE;
+      rsp_wdata = rsp_data_q;
+    end
+  end
+
+  // ==========================================================================
   // Root-pointer cache port
   // ==========================================================================
 
   logic [NW-1:0]         root_req;
   logic [NW-1:0]         root_grant;
+  logic                  root_write;
   logic                  root_go;
   logic [WALK_W-1:0]     root_walk;
-  logic                  root_is_write;
 
+  // A context-table entry is written in the cycle after its response, ahead
+  // of root reads, so the walk goes straight on to its level-1 read.
   always_comb begin
     for (int w = 0; w < NW; w++) begin
-      root_req[w] = (walk_state_q[w] == WS_ROOT_REQ) || (walk_state_q[w] == WS_ROOT_WR);
+      root_req[w] = (walk_state_q[w] == WS_ROOT_REQ);
     end
-    root_grant    = rr_walk(root_req, root_ptr_q);
-    root_go       = |root_req;
-    root_walk     = walk_index(root_grant);
-    root_is_write = (walk_state_q[root_walk] == WS_ROOT_WR);
+    root_write = rsp_valid_q && (rsp_state == WS_CTX_WAIT) && !rsp_err_q && ctx_entry_valid(rsp_half) &&
+                 !walk_nofill_q[rsp_id_q];
+    root_grant = (root_write || !(|root_req)) ? '0 : rr_walk(root_req, root_ptr_q);
+    root_go    = |root_grant;
+    root_walk  = walk_index(root_grant);
   end
 
   // op register, one root access a cycle
@@ -408,7 +529,7 @@ module atc_walker
       op_valid_q <= 1'b0;
       root_ptr_q <= '0;
     end else begin
-      op_valid_q <= root_go && !(root_is_write && walk_nofill_q[root_walk]);
+      op_valid_q <= root_go || root_write;
       if (root_go) begin
         root_ptr_q <= root_walk + WALK_W'(1);
       end
@@ -416,10 +537,10 @@ module atc_walker
   end
 
   always_ff @(posedge clk) begin
-    op_write_q <= root_is_write;
+    op_write_q <= root_write;
     op_walk_q  <= root_walk;
-    op_ctx_q   <= walk_ctx_q[root_walk];
-    op_l1_q    <= walk_data_q[root_walk][30:0];
+    op_ctx_q   <= root_write ? walk_ctx_q[rsp_id_q] : walk_ctx_q[root_walk];
+    op_l1_q    <= ctx_entry_l1(rsp_half);
   end
 
   // --------------------------------------------------------------------------
@@ -481,9 +602,11 @@ module atc_walker
     end
   end
 
+  // valid bits go with the read, less any shootdown clear in the read cycle
   always_ff @(posedge clk) begin
-    rd_walk_q <= op_walk_q;
-    rd_ctx_q  <= op_ctx_q;
+    rd_walk_q      <= op_walk_q;
+    rd_ctx_q       <= op_ctx_q;
+    rd_set_valid_q <= (sd_start && (sd_ctx[7:0] == op_set)) ? 2'b00 : op_set_valid;
   end
 
   // --------------------------------------------------------------------------
@@ -491,20 +614,16 @@ module atc_walker
   // --------------------------------------------------------------------------
 
   logic [7:0]            rd_set;
-  logic [1:0]            rd_set_valid;
   logic [1:0]            rd_way_hit;
   logic                  rd_gate;
   logic                  rd_hit;
   logic                  rd_miss;
   logic [30:0]           rd_l1;
 
-  // Valid bits are read now rather than with the macro, so a set cleared by
-  // a shootdown in the read cycle already reads as a miss.
   always_comb begin
-    rd_set       = rd_ctx_q[7:0];
-    rd_set_valid = root_valid_q[rd_set];
+    rd_set = rd_ctx_q[7:0];
     for (int m = 0; m < 2; m++) begin
-      rd_way_hit[m] = rd_set_valid[m] && (root_rdata[m][34:31] == rd_ctx_q[11:8]);
+      rd_way_hit[m] = rd_set_valid_q[m] && (root_rdata[m][34:31] == rd_ctx_q[11:8]);
     end
     rd_gate = sd_active && (rd_ctx_q == sd_ctx);
     rd_hit  = rd_valid_q && (|rd_way_hit) && !rd_gate;
@@ -521,18 +640,21 @@ module atc_walker
   logic                  root_lru_d   [ROOT_SETS];
   logic                  root_bits_clk;
 
-  // lru names the way to replace next
+  // The lru bit names the way to replace next. Each set picks its own write
+  // way again from its own bits, so the wide way mux feeds only the macros.
   always_comb begin
     root_bits_en = rd_hit || wr_en || sd_start || !rst_n;
     for (int s = 0; s < ROOT_SETS; s++) begin
+      logic set_way;
+      set_way         = root_valid_q[s][0] && (!root_valid_q[s][1] || root_lru_q[s]);
       root_valid_d[s] = root_valid_q[s];
       root_lru_d[s]   = root_lru_q[s];
       if (rd_hit && (rd_set == 8'(s))) begin
         root_lru_d[s] = rd_way_hit[0];
       end
       if (wr_en && (op_set == 8'(s))) begin
-        root_valid_d[s][wr_way] = 1'b1;
-        root_lru_d[s]           = !wr_way;
+        root_valid_d[s][set_way] = 1'b1;
+        root_lru_d[s]            = !set_way;
       end
       if (sd_start && (sd_ctx[7:0] == 8'(s))) begin
         root_valid_d[s] = 2'b00;
@@ -627,124 +749,117 @@ module atc_walker
   end
 
   // ==========================================================================
-  // Memory-read response
+  // Drain of finished walks
   // ==========================================================================
 
-  logic rsp_take;
-  logic rsp_clk;
+  // One finished walk at a time sends its fill and its parked lookups, so the
+  // pool and the bank share one descriptor mux. The walk stays in the drain
+  // until its fill is taken and no entry of it is left.
 
-  assign rsp_take = mem_rsp_valid && mem_rsp_ready;
+  logic [NE-1:0]         drain_entries;
+  logic                  drain_busy;
+  logic [NW-1:0]         drain_want;
+  logic [NW-1:0]         drain_grant;
+  logic                  drain_load;
+  logic [WALK_W-1:0]     drain_pick;
+  logic [11:0]           drain_pick_ctx;
+  logic [27:0]           drain_pick_seg;
+  logic [127:0]          drain_desc;
+  logic                  pick_valid_q;
+  logic [NE-1:0]         pick_q;
 
-  atc_clock_gate u_gate_rsp (
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      drain_entries[e] = entry_ready[e] && (entry_walk_q[e] == drain_walk_q) && !(pick_valid_q && pick_q[e]);
+    end
+    drain_busy = drain_valid_q && (walk_fill_q[drain_walk_q] || (|drain_entries) || pick_valid_q);
+
+    for (int w = 0; w < NW; w++) begin
+      drain_want[w] = walk_done[w] && (walk_fill_q[w] || walk_parked[w]);
+    end
+    drain_grant    = rr_walk(drain_want, drain_ptr_q);
+    drain_load     = !drain_busy;
+    drain_pick     = walk_index(drain_grant);
+    drain_pick_ctx = walk_ctx_q[drain_pick];
+    drain_pick_seg = walk_seg_q[drain_pick];
+    drain_desc     = walk_data_q[drain_walk_q];
+  end
+
+  logic drain_clk;
+
+  atc_clock_gate u_gate_drain (
     .clk         (clk),
-    .enable      (rsp_take),
+    .enable      (drain_load),
     .test_enable (test_enable),
-    .gated_clk   (rsp_clk)
+    .gated_clk   (drain_clk)
   );
 
-  always_ff @(posedge rsp_clk) begin
-    rsp_id_q   <= mem_rsp_id;
-    rsp_err_q  <= mem_rsp_err;
-    rsp_data_q <= mem_rsp_data;
+  always_ff @(posedge drain_clk) begin
+    drain_walk_q  <= drain_pick;
+    drain_index_q <= key_index(drain_pick_ctx, drain_pick_seg);
+    drain_tag_q   <= key_tag(drain_pick_ctx, drain_pick_seg);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_rsp_ready <= 1'b0;
-      rsp_valid_q   <= 1'b0;
-    end else begin
-      mem_rsp_ready <= 1'b1;
-      rsp_valid_q   <= rsp_take;
+      drain_valid_q <= 1'b0;
+      drain_ptr_q   <= '0;
+    end else if (drain_load) begin
+      drain_valid_q <= |drain_want;
+      if (|drain_want) begin
+        drain_ptr_q <= drain_pick + WALK_W'(1);
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Response check, one walk step
-  // --------------------------------------------------------------------------
-
-  walk_state_e           rsp_state;
-  logic                  rsp_use;
-  logic                  rsp_high;
-  logic [63:0]           rsp_half;
-  logic [2:0]            rsp_status;
-  logic                  rsp_fault;
-  logic                  rsp_end;
-  walk_state_e           rsp_next;
-  logic [127:0]          rsp_wdata;
-
-  always_comb begin
-    rsp_state = walk_state_q[rsp_id_q];
-    rsp_use   = rsp_valid_q &&
-                ((rsp_state == WS_CTX_WAIT) || (rsp_state == WS_L1_WAIT) || (rsp_state == WS_L2_WAIT));
-    rsp_high  = (rsp_state == WS_CTX_WAIT) ? walk_ctx_q[rsp_id_q][0] : walk_seg_q[rsp_id_q][14];
-    rsp_half  = rsp_high ? rsp_data_q[127:64] : rsp_data_q[63:0];
-
-    // parity is checked ahead of the valid bit, which it covers
-    rsp_status = ST_OK;
-    if (rsp_err_q) begin
-      rsp_status = ST_MEMERR;
-    end else if (rsp_state == WS_CTX_WAIT) begin
-      if (!ctx_entry_valid(rsp_half)) begin
-        rsp_status = ST_CONTEXT;
-      end
-    end else if (rsp_state == WS_L1_WAIT) begin
-      if (!l1_entry_valid(rsp_half)) begin
-        rsp_status = ST_SEGMENT;
-      end
-    end else begin
-      if (!desc_parity_ok(rsp_data_q)) begin
-        rsp_status = ST_PARITY;
-      end else if (!desc_valid(rsp_data_q)) begin
-        rsp_status = ST_DESC;
-      end
-    end
-    rsp_fault = (rsp_status != ST_OK);
-    rsp_end   = rsp_use && (rsp_fault || (rsp_state == WS_L2_WAIT));
-
-    if (rsp_fault) begin
-      rsp_next  = WS_DONE;
-      rsp_wdata = '0;
-    end else if (rsp_state == WS_CTX_WAIT) begin
-      rsp_next  = walk_nofill_q[rsp_id_q] ? WS_L1_REQ : WS_ROOT_WR;
-      rsp_wdata = {97'd0, ctx_entry_l1(rsp_half)};
-    end else if (rsp_state == WS_L1_WAIT) begin
-      rsp_next  = WS_L2_REQ;
-      rsp_wdata = {98'd0, l1_entry_l2(rsp_half)};
-    end else begin
-      rsp_next  = WS_DONE;
-      rsp_wdata = rsp_data_q;
-    end
-  end
-
-  // ==========================================================================
   // Results to the distribution pool
-  // ==========================================================================
+  // --------------------------------------------------------------------------
 
   logic [NE-1:0]         res_onehot;
   logic                  res_load;
-  logic [WALK_W-1:0]     res_walk;
+  logic                  pick_load;
+  logic                  pick_clk;
   dist_req_t             res_next;
 
+  // The oldest entry of the drained walk is picked a cycle ahead of the
+  // result register, which keeps the age compare out of the descriptor mux.
   always_comb begin
     for (int i = 0; i < NE; i++) begin
-      res_onehot[i] = entry_ready[i] && !(|(entry_ready & entry_before[i]));
+      res_onehot[i] = drain_entries[i] && !(|(drain_entries & entry_before[i]));
     end
-    res_load = (|entry_ready) && (!res_valid_q || res_pop);
+    res_load  = pick_valid_q && (!res_valid_q || res_pop);
+    pick_load = !pick_valid_q || res_load;
 
-    res_walk        = '0;
     res_next.port   = '0;
     res_next.slot   = '0;
     res_next.offset = '0;
     for (int e = 0; e < NE; e++) begin
-      if (res_onehot[e]) begin
-        res_walk        = res_walk | entry_walk_q[e];
+      if (pick_q[e]) begin
         res_next.port   = res_next.port | entry_port_q[e];
         res_next.slot   = res_next.slot | entry_slot_q[e];
         res_next.offset = res_next.offset | entry_offset_q[e];
       end
     end
-    res_next.status = walk_status_q[res_walk];
-    res_next.desc   = walk_data_q[res_walk];
+    res_next.status = walk_status_q[drain_walk_q];
+    res_next.desc   = drain_desc;
+  end
+
+  atc_clock_gate u_gate_pick (
+    .clk         (clk),
+    .enable      (pick_load || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+      pick_q       <= '0;
+    end else begin
+      pick_valid_q <= drain_valid_q && (|drain_entries);
+      pick_q       <= res_onehot;
+    end
   end
 
   logic res_clk;
@@ -772,87 +887,30 @@ module atc_walker
 
   assign res_valid = res_valid_q;
 
-  // ==========================================================================
-  // Fills to the banks
-  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Fill to the bank
+  // --------------------------------------------------------------------------
 
-  logic                  fill_gate;
-  logic                  fill_taken;
-  logic                  fill_drop;
-  logic [NW-1:0]         fill_want;
-  logic [NW-1:0]         fill_grant;
-  logic                  fill_load;
-  logic [WALK_W-1:0]     fill_pick;
-  logic [8:0]            fill_pick_index;
-  logic [NW-1:0]         fill_busy;
+  logic fill_send;
+  logic fill_gate;
+  logic fill_taken;
 
-  // A fill of the context under shootdown is dropped rather than sent,
-  // because the bank may already have swept past its set.
+  // Nothing of a context under shootdown leaves, even in the command's cycle.
   always_comb begin
-    fill_gate  = sd_active && (fill_ctx_q == sd_ctx);
-    fill_taken = fill_valid_q && !fill_gate && fill_ready[fill_index_q[1:0]];
-    fill_drop  = fill_valid_q && fill_gate;
+    fill_gate  = sd_active && (drain_tag_q[30:19] == sd_ctx);
+    fill_send  = drain_valid_q && walk_fill_q[drain_walk_q] && !fill_gate;
+    fill_taken = fill_send && fill_ready[drain_index_q[1:0]];
     for (int b = 0; b < NUM_BANKS; b++) begin
-      fill_valid[b] = fill_valid_q && !fill_gate && (fill_index_q[1:0] == 2'(b));
+      fill_valid[b] = fill_send && (drain_index_q[1:0] == 2'(b));
     end
-
-    for (int w = 0; w < NW; w++) begin
-      fill_want[w] = walk_done[w] && walk_fill_q[w];
-      fill_busy[w] = fill_valid_q && (fill_walk_q == WALK_W'(w));
-    end
-    fill_grant      = rr_walk(fill_want, fill_ptr_q);
-    fill_load       = (|fill_want) && (!fill_valid_q || fill_taken || fill_drop);
-    fill_pick       = walk_index(fill_grant);
-    fill_pick_index = key_index(walk_ctx_q[fill_pick], walk_seg_q[fill_pick]);
-
-    fill.set   = fill_index_q[8:2];
-    fill.tag   = key_tag(walk_ctx_q[fill_walk_q], walk_seg_q[fill_walk_q]);
-    fill.desc  = walk_data_q[fill_walk_q];
-  end
-
-  logic fill_clk;
-
-  atc_clock_gate u_gate_fill (
-    .clk         (clk),
-    .enable      (fill_load),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
-    fill_walk_q  <= fill_pick;
-    fill_index_q <= fill_pick_index;
-    fill_ctx_q   <= walk_ctx_q[fill_pick];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid_q <= 1'b0;
-      fill_ptr_q   <= '0;
-    end else begin
-      if (fill_load) begin
-        fill_valid_q <= 1'b1;
-        fill_ptr_q   <= fill_pick + WALK_W'(1);
-      end else if (fill_taken || fill_drop) begin
-        fill_valid_q <= 1'b0;
-      end
-    end
+    fill.set  = drain_index_q[8:2];
+    fill.tag  = drain_tag_q;
+    fill.desc = drain_desc;
   end
 
   // ==========================================================================
   // Walk state
   // ==========================================================================
-
-  logic [NW-1:0]         walk_release;
-  logic [NW-1:0]         walk_shoot;
-
-  always_comb begin
-    for (int w = 0; w < NW; w++) begin
-      walk_release[w] = walk_done[w] && (walk_linger_q[w] == '0) && !walk_fill_q[w] &&
-                        !fill_busy[w] && !walk_parked[w] && !intake_hold[w];
-      walk_shoot[w]   = !walk_free[w] && sd_active && (walk_ctx_q[w] == sd_ctx);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -878,11 +936,6 @@ module atc_walker
           WS_ROOT_RD: begin
             if (rd_valid_q && (rd_walk_q == WALK_W'(w))) begin
               walk_state_q[w] <= rd_hit ? WS_L1_REQ : WS_CTX_REQ;
-            end
-          end
-          WS_ROOT_WR: begin
-            if (root_grant[w]) begin
-              walk_state_q[w] <= WS_L1_REQ;
             end
           end
           WS_CTX_REQ: begin
@@ -917,7 +970,7 @@ module atc_walker
 
         // no-fill from a shootdown of the walk's context on
         if (start && start_onehot[w]) begin
-          walk_nofill_q[w] <= start_nofill;
+          walk_nofill_q[w] <= 1'b0;
         end else if (walk_shoot[w]) begin
           walk_nofill_q[w] <= 1'b1;
         end
@@ -926,7 +979,7 @@ module atc_walker
           walk_fill_q[w] <= 1'b0;
         end else if (rsp_end && (rsp_id_q == WALK_W'(w))) begin
           walk_fill_q[w] <= !rsp_fault && !walk_nofill_q[w];
-        end else if (fill_load && fill_grant[w]) begin
+        end else if (fill_taken && (drain_walk_q == WALK_W'(w))) begin
           walk_fill_q[w] <= 1'b0;
         end
 
@@ -1021,7 +1074,7 @@ module atc_walker
             end
           end
           ES_PARKED: begin
-            if (res_load && res_onehot[e]) begin
+            if (res_load && pick_q[e]) begin
               entry_state_q[e] <= ES_FREE;
             end
           end
