@@ -983,7 +983,8 @@ module atc_walker
           walk_fill_q[w] <= 1'b0;
         end
 
-        if (rsp_end && (rsp_id_q == WALK_W'(w))) begin
+        // the linger runs again from the fill, which misses may have raced
+        if ((rsp_end && (rsp_id_q == WALK_W'(w))) || (fill_taken && (drain_walk_q == WALK_W'(w)))) begin
           walk_linger_q[w] <= LINGER_W'(WALK_LINGER);
         end else if (walk_done[w] && (walk_linger_q[w] != '0)) begin
           walk_linger_q[w] <= walk_linger_q[w] - LINGER_W'(1);
