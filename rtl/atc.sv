@@ -206,9 +206,9 @@ module atc
   // --------------------------------------------------------------------------
 
   // request ports to crossbar
-  logic              q_valid   [NUM_PORTS][NUM_BANKS];
+  logic [NUM_BANKS-1:0] q_valid [NUM_PORTS];
   lookup_t           q_head    [NUM_PORTS][NUM_BANKS];
-  logic              q_pop     [NUM_PORTS][NUM_BANKS];
+  logic [NUM_BANKS-1:0] q_pop   [NUM_PORTS];
 
   // request ports to response ports
   logic [SLOT_W-1:0] free_slot     [NUM_PORTS];
@@ -221,9 +221,9 @@ module atc
   logic [1:0]        rsp_epoch_busy [NUM_PORTS];
 
   // crossbar to banks
-  logic              bank_in_valid [NUM_BANKS];
+  logic [NUM_BANKS-1:0] bank_in_valid;
   lookup_t           bank_in       [NUM_BANKS];
-  logic              bank_in_ready [NUM_BANKS];
+  logic [NUM_BANKS-1:0] bank_in_ready;
 
   // banks to pool
   logic              bank_req       [NUM_BANKS];
@@ -247,9 +247,9 @@ module atc
   // pool to pipes to response ports
   logic              pipe_in_valid  [NUM_DIST_PIPES];
   dist_req_t         pipe_in        [NUM_DIST_PIPES];
-  logic              pipe_out_valid [NUM_DIST_PIPES];
+  logic [NUM_DIST_PIPES-1:0] pipe_out_valid;
   dist_rsp_t         pipe_out       [NUM_DIST_PIPES];
-  logic              res_valid      [NUM_PORTS][NUM_DIST_PIPES];
+  logic [NUM_DIST_PIPES-1:0] res_valid [NUM_PORTS];
   dist_rsp_t         res            [NUM_DIST_PIPES];
 
   // shootdown and configuration
