@@ -1,0 +1,91 @@
+# ============================================================================
+# flow.mk : Layout stages through detailed placement
+# ============================================================================
+
+REPORT_DIR     := $(ATC_DIR)/reports
+PLACED_DEF     := $(PNR_DIR)/3_2_dplace.def
+RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+VIEWER         := openroad -no_splash -exit
+FLOW_SETTINGS  ?=
+FLOW_COMMON    := flow/config.tcl flow/setup.tcl constraints/atc_func.sdc $(FLOW_SETTINGS)
+export FLOW_SETTINGS
+
+.PHONY: synth floorplan global-place detail-place place timing-report layout-image check-floorplan check-floorplan-cases flow-ci
+
+synth:         $(SYNTH_DIR)/atc.v
+floorplan:     $(PNR_DIR)/2_4_scan.odb
+global-place:  $(PNR_DIR)/3_1_gplace.odb
+detail-place:  $(PNR_DIR)/3_2_dplace.odb
+place:         detail-place
+flow-ci:       check-floorplan equiv-place
+
+# ----------------------------------------------------------------------------
+# Content stamps and stage times
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so that a stage reruns on new content and never on a new date.
+.PHONY: FORCE
+FORCE:
+
+%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Runs a step and adds its wall time to the table of stage times.
+timed = @mkdir -p $(ATC_DIR) $(@D); start=$$(date +%s); $(2); status=$$?; \
+  printf "%-16s %6d s  %s\n" $(1) $$(( $$(date +%s) - start )) "$$(date +%H:%M:%S)" >> $(ATC_DIR)/times.txt; \
+  if [ $$status -ne 0 ]; then echo "$(1) failed, see its log"; fi; exit $$status
+
+$(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/atc_func.sdc
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# stage NAME, SCRIPT, INPUTS, DATABASE IN
+define stage
+$(PNR_DIR)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_COMMON)
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
+	$$(call timed,$(1),STAGE_IN=$(4) STAGE_OUT=$(PNR_DIR)/$(1) NETLIST=$(SYNTH_DIR)/atc.v SDC=constraints/atc_func.sdc $$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1)
+endef
+
+$(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_DIR)/atc.v flow/macro_place.tcl flow/pin_place.tcl flow/passthrough_regions.tcl,))
+$(eval $(call stage,2_2_tapcell,tapcell,$(PNR_DIR)/2_1_floorplan.odb,$(PNR_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_pdn,pdn,$(PNR_DIR)/2_2_tapcell.odb,$(PNR_DIR)/2_2_tapcell.odb))
+$(eval $(call stage,2_4_scan,scan_swap,$(PNR_DIR)/2_3_pdn.odb,$(PNR_DIR)/2_3_pdn.odb))
+$(eval $(call stage,3_1_gplace,global_place,$(PNR_DIR)/2_4_scan.odb,$(PNR_DIR)/2_4_scan.odb))
+$(eval $(call stage,3_2_dplace,detail_place,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_2_dplace.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Reports, picture and checks
+# ----------------------------------------------------------------------------
+
+timing-report: $(PNR_DIR)/3_2_dplace.odb
+	@mkdir -p $(REPORT_DIR)
+	$(call timed,timing_report,STAGE_IN=$< SDC=constraints/atc_func.sdc REPORT=$(REPORT_DIR)/timing_place.txt $(PNR) flow/report_timing.tcl > $(REPORT_DIR)/timing_place.log 2>&1)
+
+layout-image: $(PLACED_DEF)
+	@mkdir -p $(REPORT_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORT_DIR)/atc_placed.png $(VIEWER) flow/layout_image.tcl > $(REPORT_DIR)/layout_image.log 2>&1
+
+# The chains are not stitched yet, so the check reports them as open.
+check-floorplan: $(PLACED_DEF)
+	@mkdir -p $(REPORT_DIR)
+	SCAN_UNSTITCHED=1 DEF=$< $(VIEWER) flow/check_floorplan.tcl > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check' $(REPORT_DIR)/check_floorplan.txt; exit $$status
+
+# The check must fail on each case of tests/cases.
+check-floorplan-cases: $(PLACED_DEF)
+	@mkdir -p $(REPORT_DIR)
+	sed -f tests/cases/floorplan_macro_facing_edge.sed $< > $(REPORT_DIR)/case_macro_facing_edge.def
+	SCAN_UNSTITCHED=1 DEF=$(REPORT_DIR)/case_macro_facing_edge.def $(VIEWER) flow/check_floorplan.tcl \
+	  > $(REPORT_DIR)/case_macro_facing_edge.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL' $(REPORT_DIR)/case_macro_facing_edge.txt
+	SCAN_UNSTITCHED=1 FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl DEF=$< $(VIEWER) flow/check_floorplan.tcl \
+	  > $(REPORT_DIR)/case_bad_settings.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL' $(REPORT_DIR)/case_bad_settings.txt
