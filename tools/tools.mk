@@ -36,7 +36,9 @@ $(SYNTH_DIR)/atc.v: $(SYNTH_DIR)/inputs.sha
 .PHONY: equiv-synth equiv-place
 
 equiv-synth: $(SYNTH_DIR)/atc.v
+	@mkdir -p $(EQUIV_DIR)
 	$(call timed,equiv_synth,$(EQUIV) $< $(EQUIV_DIR)/synth $(DESIGN_JSON) $(THREADS) $(SYNTH_DIR)/stages > $(EQUIV_DIR)/synth.log 2>&1)
 
 equiv-place: $(PLACED_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
 	$(call timed,equiv_place,$(EQUIV) $< $(EQUIV_DIR)/place $(DESIGN_JSON) $(THREADS) $(SYNTH_DIR)/stages > $(EQUIV_DIR)/place.log 2>&1)
