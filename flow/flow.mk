@@ -69,9 +69,12 @@ timing-report: $(PNR_DIR)/3_2_dplace.odb
 	@mkdir -p $(REPORT_DIR)
 	$(call timed,timing_report,STAGE_IN=$< SDC=constraints/atc_func.sdc REPORT=$(REPORT_DIR)/timing_place.txt $(PNR) flow/report_timing.tcl > $(REPORT_DIR)/timing_place.log 2>&1)
 
+# The viewer draws no cell under about a pixel, so the picture is drawn large
+# and then scaled down to a small palette image.
 layout-image: $(PLACED_DEF)
 	@mkdir -p $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORT_DIR)/atc_placed.png $(VIEWER) flow/layout_image.tcl > $(REPORT_DIR)/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORT_DIR)/atc_placed_full.png $(VIEWER) flow/layout_image.tcl > $(REPORT_DIR)/layout_image.log 2>&1
+	convert $(REPORT_DIR)/atc_placed_full.png -resize 900x -colors 32 $(REPORT_DIR)/atc_placed.png
 
 # The chains are not stitched yet, so the check reports them as open.
 check-floorplan: $(PLACED_DEF)
