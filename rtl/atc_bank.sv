@@ -54,18 +54,6 @@ module atc_bank
   } sweep_state_e;
 
   // tree bits: [0] points at the older pair, [1] within ways 0/1, [2] within ways 2/3
-  function automatic logic [2:0] plru_touch(input logic [2:0] bits, input logic [1:0] way);
-    logic [2:0] next;
-    next    = bits;
-    next[0] = ~way[1];
-    if (way[1]) begin
-      next[2] = ~way[0];
-    end else begin
-      next[1] = ~way[0];
-    end
-    return next;
-  endfunction
-
   function automatic logic [1:0] plru_victim(input logic [2:0] bits);
     logic [1:0] way;
     if (bits[0]) begin
@@ -96,6 +84,11 @@ module atc_bank
   logic [2:0]          plru      [NUM_SETS];
   logic [NUM_WAYS-1:0] snapshot_valid;
   logic [2:0]          snapshot_plru;
+  logic [6:0]          snapshot_next;
+  logic [7:0]          snapshot_high;
+  logic [15:0]         snapshot_low;
+  logic [NUM_WAYS-1:0] snapshot_valid_read;
+  logic [2:0]          snapshot_plru_read;
 
   // tag macros
   logic [1:0]          tag_ce;
@@ -142,25 +135,28 @@ module atc_bank
   logic [COMPARE_DEPTH-1:0] cmp_valid;
   logic [COMPARE_DEPTH-1:0] cmp_hit;
   logic [1:0]               cmp_way    [COMPARE_DEPTH];
-  lookup_t                  cmp_lookup [COMPARE_DEPTH];
+  logic [6:0]               cmp_set    [COMPARE_DEPTH];
   logic [COMPARE_DEPTH-1:0] cmp_live;
-  logic [COMPARE_DEPTH-1:0] cmp_load;
   logic [1:0]               cmp_count;
   logic                     cmp_pop;
-  logic                     cmp_pop_early;
   logic                     hit_grant_taken;
   logic                     compare_miss_push;
   logic                     desc_conflict;
   logic [COMPARE_DEPTH-1:0] shift_valid;
   logic [COMPARE_DEPTH-1:0] shift_hit;
   logic [1:0]               shift_way    [COMPARE_DEPTH];
-  lookup_t                  shift_lookup [COMPARE_DEPTH];
+  logic [6:0]               shift_set    [COMPARE_DEPTH];
+  logic [COMPARE_DEPTH-1:0] ring_write;
+  logic [COMPARE_DEPTH-1:0] ring_read;
+  lookup_t                  ring_lookup  [COMPARE_DEPTH];
+  lookup_t                  cmp_head;
 
   // descriptor stage
   logic                fetch_valid;
   lookup_t             fetch_lookup;
   logic [1:0]          fetch_way;
   logic [127:0]        fetch_data;
+  logic                fetch_parity_ok;
 
   // record stage
   logic                rec_error;
@@ -168,6 +164,8 @@ module atc_bank
   logic [1:0]          rec_way;
   logic [127:0]        rec_desc;
   logic                parity_clear;
+  logic                rec_fill_match;
+  logic                rec_protect;
 
   // miss queue
   logic                miss_head_valid;
@@ -187,13 +185,13 @@ module atc_bank
   logic                fill_read;
   logic                fill_choose;
   logic                fill_write;
-  logic                fill_after;
   fill_t               fill_entry;
   logic [1:0]          fill_way;
   logic [31:0]         fill_other_tag;
   logic [NUM_WAYS-1:0] fill_holds;
   logic [1:0]          fill_choice;
   logic [31:0]         fill_choice_other;
+  logic                fill_idle;
 
   // sweep
   sweep_state_e        sweep_state;
@@ -201,17 +199,37 @@ module atc_bank
   logic [1:0]          sweep_wait_cycles;
   logic                sweep_check;
   logic [6:0]          sweep_check_set;
-  logic                sweep_check_last;
   logic [NUM_WAYS-1:0] sweep_match;
   logic                sweep_wants;
   logic                sweep_starved;
-  logic                fill_idle;
+  logic                sweep_free;
+  logic                sweep_hold_valid;
+  logic [6:0]          sweep_hold_set;
+  logic [NUM_WAYS-1:0] sweep_hold_mask;
+  logic                sweep_op_valid;
+  logic [6:0]          sweep_op_set;
+  logic [NUM_WAYS-1:0] sweep_op_mask;
+
+  // set state ports
+  logic                valid_port_enable;
+  logic [6:0]          valid_port_set;
+  logic [NUM_WAYS-1:0] valid_port_clear;
+  logic [NUM_WAYS-1:0] valid_port_mark;
+  logic                mark_want;
+  logic                mark_taken;
+  logic                fill_mark_pending;
+  logic                touch_valid;
+  logic [6:0]          touch_set;
+  logic [1:0]          touch_way;
+  logic                plru_root;
+  logic                plru_leaf;
+  logic                plru_keep1;
+  logic                plru_keep2;
 
   // clocks
   logic                head_clk;
   logic                skid_clk;
   logic                tag_clk;
-  logic                cmp_clk [COMPARE_DEPTH];
   logic                fetch_clk;
   logic                rec_clk;
   logic                fill_clk;
@@ -312,7 +330,11 @@ module atc_bank
   assign lookup_wants  = head_valid && !fill_read && !fill_choose && !fill_write && compare_room;
   assign sweep_wants   = sweep_state == SWEEP_RUN && !sweep_count[7];
   assign sweep_starved = sweep_wait_cycles == 2'd2;
-  assign sweep_read    = sweep_wants && !fill_read && !fill_write && (sweep_starved || !lookup_wants);
+
+  // A sweep read waits while its clear could find the valid port taken,
+  // so one held clear is enough.
+  assign sweep_free    = !sweep_hold_valid && !(sweep_check && (rec_error || fill_write || fill_mark_pending));
+  assign sweep_read    = sweep_wants && sweep_free && !fill_read && !fill_write && (sweep_starved || !lookup_wants);
   assign lookup_read   = lookup_wants && !sweep_read;
 
   always_comb begin
@@ -340,10 +362,41 @@ module atc_bank
     end
   end
 
-  // valid and LRU bits taken in the cycle of the tag read
+  // Valid and LRU bits are taken in the cycle of the tag read. The address
+  // is a register of its own, loaded with the next fill or input head, to
+  // keep the 128-way select short. Only a lookup or fill read uses the result.
+  always_comb begin
+    if (fill_accept) begin
+      snapshot_next = fill.set;
+    end else if (lookup_read && skid_valid) begin
+      snapshot_next = skid.set;
+    end else if (head_load) begin
+      snapshot_next = in.set;
+    end else begin
+      snapshot_next = head.set;
+    end
+  end
+
+  // set address kept as two one-hot fields, so the select is a plain AND-OR
   always_ff @(posedge clk) begin
-    snapshot_valid <= way_valid[tag_addr];
-    snapshot_plru  <= plru[tag_addr];
+    snapshot_high <= 8'(1) << snapshot_next[6:4];
+    snapshot_low  <= 16'(1) << snapshot_next[3:0];
+  end
+
+  always_comb begin
+    snapshot_valid_read = '0;
+    snapshot_plru_read  = '0;
+    for (int set = 0; set < NUM_SETS; set++) begin
+      if (snapshot_high[set / 16] && snapshot_low[set % 16]) begin
+        snapshot_valid_read = snapshot_valid_read | way_valid[set];
+        snapshot_plru_read  = snapshot_plru_read | plru[set];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snapshot_valid <= snapshot_valid_read;
+    snapshot_plru  <= snapshot_plru_read;
   end
 
   // ==========================================================================
@@ -387,9 +440,11 @@ module atc_bank
 
   // A fill writing the (set, way) that a waiting hit matched turns that hit
   // into a miss, because its descriptor is no longer the one it matched.
+  // Such a hit uses the macro being written, so it cannot be granted in the
+  // write cycle and leaves as a miss in a later one.
   always_comb begin
     for (int i = 0; i < COMPARE_DEPTH; i++) begin
-      cmp_live[i] = cmp_hit[i] && !(fill_write && cmp_lookup[i].set == fill_entry.set && cmp_way[i] == fill_way);
+      cmp_live[i] = cmp_hit[i] && !(fill_write && cmp_set[i] == fill_entry.set && cmp_way[i] == fill_way);
     end
   end
 
@@ -401,32 +456,24 @@ module atc_bank
   end
 
   assign desc_conflict     = fill_write && cmp_way[0][1] == fill_way[1];
-  assign hit_req           = cmp_valid[0] && cmp_live[0] && !desc_conflict && miss_free > 2'(fetch_valid) + 2'(rec_error);
+  assign hit_req           = cmp_valid[0] && cmp_hit[0] && !desc_conflict && miss_free > 2'(fetch_valid) + 2'(rec_error);
   assign hit_grant_taken   = hit_grant && hit_req;
-  assign compare_miss_push = cmp_valid[0] && !cmp_live[0] && !rec_error && miss_free > 2'(fetch_valid);
+  assign compare_miss_push = cmp_valid[0] && !cmp_hit[0] && !rec_error && miss_free > 2'(fetch_valid);
   assign cmp_pop           = hit_grant_taken || compare_miss_push;
-  assign cmp_pop_early     = hit_req || compare_miss_push;
 
-  // entry data loads on any possible shift, so the gate enable never waits on the grant
-  always_comb begin
-    for (int i = 0; i < COMPARE_DEPTH; i++) begin
-      cmp_load[i] = cmp_pop_early || (tag_valid && !cmp_valid[i]);
-    end
-  end
-
-  // shift on a pop, the new compare result takes the first free place
+  // result, way and set shift towards the compare register
   always_comb begin
     for (int i = 0; i < COMPARE_DEPTH; i++) begin
       if (cmp_pop && i < COMPARE_DEPTH - 1) begin
-        shift_valid[i]  = cmp_valid[(i + 1) % COMPARE_DEPTH];
-        shift_hit[i]    = cmp_live[(i + 1) % COMPARE_DEPTH];
-        shift_way[i]    = cmp_way[(i + 1) % COMPARE_DEPTH];
-        shift_lookup[i] = cmp_lookup[(i + 1) % COMPARE_DEPTH];
+        shift_valid[i] = cmp_valid[(i + 1) % COMPARE_DEPTH];
+        shift_hit[i]   = cmp_live[(i + 1) % COMPARE_DEPTH];
+        shift_way[i]   = cmp_way[(i + 1) % COMPARE_DEPTH];
+        shift_set[i]   = cmp_set[(i + 1) % COMPARE_DEPTH];
       end else begin
-        shift_valid[i]  = cmp_valid[i] && !cmp_pop;
-        shift_hit[i]    = cmp_live[i];
-        shift_way[i]    = cmp_way[i];
-        shift_lookup[i] = cmp_lookup[i];
+        shift_valid[i] = cmp_valid[i] && !cmp_pop;
+        shift_hit[i]   = cmp_live[i];
+        shift_way[i]   = cmp_way[i];
+        shift_set[i]   = cmp_set[i];
       end
     end
   end
@@ -446,32 +493,56 @@ module atc_bank
       if (shift_valid[i]) begin
         cmp_hit[i] <= shift_hit[i];
         cmp_way[i] <= shift_way[i];
+        cmp_set[i] <= shift_set[i];
       end else begin
         cmp_hit[i] <= compare_hit;
         cmp_way[i] <= compare_way;
+        cmp_set[i] <= tag_lookup.set;
       end
     end
   end
 
-  for (genvar i = 0; i < COMPARE_DEPTH; i++) begin : g_cmp
-    atc_clock_gate u_cmp_gate (
-      .clk         (clk),
-      .enable      (cmp_load[i]),
-      .test_enable (test_enable),
-      .gated_clk   (cmp_clk[i])
-    );
-
-    lookup_t entry;
-
-    always_ff @(posedge cmp_clk[i]) begin
-      if (shift_valid[i]) begin
-        entry <= shift_lookup[i];
-      end else begin
-        entry <= tag_lookup;
+  // the lookups themselves stay in place, in a ring in the same order,
+  // with one-hot pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_write <= COMPARE_DEPTH'(1);
+      ring_read  <= COMPARE_DEPTH'(1);
+    end else begin
+      if (tag_valid) begin
+        ring_write <= {ring_write[COMPARE_DEPTH-2:0], ring_write[COMPARE_DEPTH-1]};
+      end
+      if (cmp_pop) begin
+        ring_read <= {ring_read[COMPARE_DEPTH-2:0], ring_read[COMPARE_DEPTH-1]};
       end
     end
+  end
 
-    assign cmp_lookup[i] = entry;
+  for (genvar i = 0; i < COMPARE_DEPTH; i++) begin : g_ring
+    logic    ring_clk;
+    lookup_t entry;
+
+    atc_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (tag_valid && ring_write[i]),
+      .test_enable (test_enable),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      entry <= tag_lookup;
+    end
+
+    assign ring_lookup[i] = entry;
+  end
+
+  always_comb begin
+    cmp_head = '0;
+    for (int i = 0; i < COMPARE_DEPTH; i++) begin
+      if (ring_read[i]) begin
+        cmp_head = cmp_head | ring_lookup[i];
+      end
+    end
   end
 
   // ==========================================================================
@@ -485,7 +556,7 @@ module atc_bank
       if (desc_we[m]) begin
         desc_addr[m] = {fill_entry.set, fill_way[0]};
       end else begin
-        desc_addr[m] = {cmp_lookup[0].set, cmp_way[0][0]};
+        desc_addr[m] = {cmp_set[0], cmp_way[0][0]};
       end
     end
   end
@@ -498,7 +569,7 @@ module atc_bank
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_lookup <= cmp_lookup[0];
+    fetch_lookup <= cmp_head;
     fetch_way    <= cmp_way[0];
   end
 
@@ -515,6 +586,9 @@ module atc_bank
   // ==========================================================================
 
   assign fetch_data = desc_rdata[fetch_way[1]];
+
+  // parity of both macros in parallel, keeping the macro select off the trees
+  assign fetch_parity_ok = fetch_way[1] ? desc_parity_ok(desc_rdata[1]) : desc_parity_ok(desc_rdata[0]);
 
   atc_clock_gate u_rec_gate (
     .clk         (clk),
@@ -534,8 +608,8 @@ module atc_bank
       rec_valid <= 1'b0;
       rec_error <= 1'b0;
     end else begin
-      rec_valid <= fetch_valid && desc_parity_ok(fetch_data);
-      rec_error <= fetch_valid && !desc_parity_ok(fetch_data);
+      rec_valid <= fetch_valid && fetch_parity_ok;
+      rec_error <= fetch_valid && !fetch_parity_ok;
     end
   end
 
@@ -547,8 +621,17 @@ module atc_bank
 
   assign hit_event = rec_valid;
 
-  // A fill that rewrote this way since the descriptor was read keeps it.
-  assign parity_clear = rec_error && !((fill_write || fill_after) && fill_entry.set == rec_lookup.set && fill_way == rec_way);
+  // A fill that writes this way in the record cycle, or wrote it one cycle
+  // before, keeps it. The match is taken a cycle early, off the gate enables.
+  // While the fill still chooses, its whole set is kept, which only leaves a
+  // bad way for the next lookup to clear.
+  assign rec_fill_match = fill_entry.set == fetch_lookup.set && ((fill_write && fill_way == fetch_way) || fill_choose);
+
+  always_ff @(posedge rec_clk) begin
+    rec_protect <= rec_fill_match;
+  end
+
+  assign parity_clear = rec_error && !rec_protect;
 
   // ==========================================================================
   // Miss queue
@@ -566,7 +649,7 @@ module atc_bank
     if (rec_error) begin
       miss_in.lookup = rec_lookup;
     end else begin
-      miss_in.lookup = cmp_lookup[0];
+      miss_in.lookup = cmp_head;
     end
   end
 
@@ -619,21 +702,19 @@ module atc_bank
   // ==========================================================================
 
   assign fill_accept = fill_valid && fill_ready;
-  assign fill_idle   = !fill_read && !fill_choose && !fill_write;
+  assign fill_idle   = !fill_read && !fill_choose && !fill_write && !fill_mark_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_read   <= 1'b0;
       fill_choose <= 1'b0;
       fill_write  <= 1'b0;
-      fill_after  <= 1'b0;
       fill_ready  <= 1'b0;
     end else begin
       fill_read   <= fill_accept;
       fill_choose <= fill_read;
       fill_write  <= fill_choose;
-      fill_after  <= fill_write;
-      fill_ready  <= !fill_accept && !fill_read && !fill_choose;
+      fill_ready  <= !fill_accept && !fill_read && !fill_choose && !(mark_want && !mark_taken);
     end
   end
 
@@ -711,7 +792,7 @@ module atc_bank
             end
           end
           SWEEP_RUN: begin
-            if (sweep_check && sweep_check_last) begin
+            if (sweep_count[7] && !sweep_check && !sweep_hold_valid) begin
               sweep_state <= SWEEP_DONE;
             end
           end
@@ -733,8 +814,7 @@ module atc_bank
   end
 
   always_ff @(posedge clk) begin
-    sweep_check_set  <= sweep_count[6:0];
-    sweep_check_last <= sweep_count[6:0] == 7'd127;
+    sweep_check_set <= sweep_count[6:0];
   end
 
   assign sweep_done = sweep_state == SWEEP_DONE;
@@ -746,68 +826,122 @@ module atc_bank
   end
 
   // ==========================================================================
-  // Valid bits and pseudo-LRU, one gated group a set
+  // Set state write ports
+  // ==========================================================================
+
+  // One valid-bit update a cycle: a parity clear first, then the mark of a
+  // written fill, then a sweep clear. A fill only marks its way after the
+  // tag and descriptor are written, so a late mark never exposes a stale way.
+  // Every sweep check takes the port whatever its mask, which keeps the tag
+  // read data off the gate enables.
+  assign sweep_op_valid = sweep_hold_valid || sweep_check;
+  assign sweep_op_set   = sweep_hold_valid ? sweep_hold_set : sweep_check_set;
+  assign sweep_op_mask  = sweep_hold_valid ? sweep_hold_mask : sweep_match;
+  assign mark_want      = fill_write || fill_mark_pending;
+  assign mark_taken     = mark_want && !parity_clear;
+
+  always_comb begin
+    valid_port_enable = 1'b1;
+    valid_port_set    = fill_entry.set;
+    valid_port_clear  = '0;
+    valid_port_mark   = '0;
+    if (!rst_n) begin
+      valid_port_clear = '1;
+    end else if (parity_clear) begin
+      valid_port_set             = rec_lookup.set;
+      valid_port_clear[rec_way]  = 1'b1;
+    end else if (mark_want) begin
+      valid_port_mark[fill_way] = 1'b1;
+    end else begin
+      valid_port_enable = sweep_op_valid;
+      valid_port_set    = sweep_op_set;
+      valid_port_clear  = sweep_op_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_hold_valid  <= 1'b0;
+      fill_mark_pending <= 1'b0;
+    end else begin
+      sweep_hold_valid  <= sweep_op_valid && (parity_clear || mark_want);
+      fill_mark_pending <= mark_want && !mark_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_hold_set  <= sweep_op_set;
+    sweep_hold_mask <= sweep_op_mask;
+  end
+
+  // one LRU touch a cycle, the fill's way before a hit's
+  assign touch_valid = fill_write || fetch_valid;
+  assign touch_set   = fill_write ? fill_entry.set : fetch_lookup.set;
+  assign touch_way   = fill_write ? fill_way : fetch_way;
+
+  // shared next values of the tree bits, zero in reset
+  assign plru_root  = rst_n && !touch_way[1];
+  assign plru_leaf  = rst_n && !touch_way[0];
+  assign plru_keep1 = rst_n && touch_way[1];
+  assign plru_keep2 = rst_n && !touch_way[1];
+
+  // ==========================================================================
+  // Valid bits and pseudo-LRU, gated groups a set
   // ==========================================================================
 
   for (genvar s = 0; s < NUM_SETS; s++) begin : g_set
-    logic                set_fill;
-    logic                set_parity;
-    logic                set_sweep;
-    logic                set_touch;
-    logic                set_enable;
-    logic [NUM_WAYS-1:0] set_clear;
-    logic [NUM_WAYS-1:0] set_fill_way;
-    logic [2:0]          set_plru;
-    logic                set_clk;
-    logic [NUM_WAYS-1:0] set_valid_q;
-    logic [2:0]          set_plru_q;
+    logic                valid_enable;
+    logic                plru_enable;
+    logic                valid_clk;
+    logic                plru_clk;
+    logic [NUM_WAYS-1:0] valid_q;
+    logic [2:0]          plru_q;
 
-    assign set_fill   = fill_write && fill_entry.set == 7'(s);
-    assign set_parity = parity_clear && rec_lookup.set == 7'(s);
-    assign set_sweep  = sweep_check && sweep_check_set == 7'(s);
-    assign set_touch  = fetch_valid && fetch_lookup.set == 7'(s);
-    assign set_enable = !rst_n || set_fill || set_parity || set_sweep || set_touch;
+    assign valid_enable = !rst_n || (valid_port_enable && valid_port_set == 7'(s));
+    assign plru_enable  = !rst_n || (touch_valid && touch_set == 7'(s));
 
-    always_comb begin
-      set_clear = '0;
-      if (set_parity) begin
-        set_clear[rec_way] = 1'b1;
-      end
-      if (set_sweep) begin
-        set_clear = set_clear | sweep_match;
-      end
-      set_fill_way = '0;
-      if (set_fill) begin
-        set_fill_way[fill_way] = 1'b1;
-      end
-      set_plru = plru[s];
-      if (set_fill) begin
-        set_plru = plru_touch(set_plru, fill_way);
-      end
-      if (set_touch) begin
-        set_plru = plru_touch(set_plru, fetch_way);
-      end
-    end
-
-    atc_clock_gate u_set_gate (
+    atc_clock_gate u_valid_gate (
       .clk         (clk),
-      .enable      (set_enable),
+      .enable      (valid_enable),
       .test_enable (test_enable),
-      .gated_clk   (set_clk)
+      .gated_clk   (valid_clk)
     );
 
-    always_ff @(posedge set_clk) begin
-      if (!rst_n) begin
-        set_valid_q <= '0;
-        set_plru_q  <= '0;
-      end else begin
-        set_valid_q <= (set_valid_q & ~set_clear) | set_fill_way;
-        set_plru_q  <= set_plru;
-      end
+    atc_clock_gate u_plru_gate (
+      .clk         (clk),
+      .enable      (plru_enable),
+      .test_enable (test_enable),
+      .gated_clk   (plru_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      valid_q <= (valid_q & ~valid_port_clear) | valid_port_mark;
     end
 
-    assign way_valid[s] = set_valid_q;
-    assign plru[s]      = set_plru_q;
+    always_ff @(posedge plru_clk) begin
+      plru_q[0] <= plru_root;
+      plru_q[1] <= plru_keep1 ? plru_q[1] : plru_leaf;
+      plru_q[2] <= plru_keep2 ? plru_q[2] : plru_leaf;
+    end
+
+    assign way_valid[s] = valid_q;
+    assign plru[s]      = plru_q;
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // a parity miss always finds a place in the miss queue
+  assert property (@(posedge clk) disable iff (!rst_n) rec_error |-> miss_free != 2'd0);
+
+  // a compare result always finds a place in the compare queue
+  assert property (@(posedge clk) disable iff (!rst_n) tag_valid |-> !(&shift_valid));
+
+  // a sweep check never meets a held one
+  assert property (@(posedge clk) disable iff (!rst_n) sweep_check |-> !sweep_hold_valid);
+
+  // the pool grants only a bank that asks
+  assert property (@(posedge clk) disable iff (!rst_n) hit_grant |-> hit_req);
 
 endmodule
