@@ -61,7 +61,10 @@ foreach sram {fakeram7_128x64 fakeram_256x128 fakeram_256x64} {
 
 # Flops without a scan twin and latches stay out: every register must be
 # swappable to SDFH or SDFL in the layout. Scan flops come with that swap.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFH* SDFL*}
+# The full and half adder cells are barred too: at the slow corner a chain of
+# FAx1 left the reciprocal multiply 58 ps short after placement, and adders
+# built from gates met the clock for 3% more cell area.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDFH* SDFL* FAx1_* HAxp5_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ----------------------------------------------------------------------------
