@@ -23,12 +23,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays and checks carry
-# 10% in place of 5% at every corner.
+# The SRAM macros have a typical view only, so their delays carry 10% in
+# place of 5% at every corner, and their setup and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
