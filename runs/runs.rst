@@ -1,0 +1,20 @@
+=======
+Runs
+=======
+
+Each run that decided something is listed below, newest last, with its
+record. Slack is at the slow corner (SS) with the derates and uncertainty of
+the functional constraints. Before the clock tree the clocks are ideal and
+the wires are estimated from the placement, so the hold figure is only a
+first look. DRC counts wait for routing.
+
+=============================  ===============  =========  =========  ========  ========  =====  ==============
+Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cell area
+                                                                      (ps)                       (um2)
+=============================  ===============  =========  =========  ========  ========  =====  ==============
+`placement_first`_ (81083bb)   placed           -57.6      -947.4     -4.5      0.096     --     17,947
+`placement_first`_ (adders)    placed           -1.9       -1.9       -6.2      0.100     --     18,470
+`placement_first`_ (3fe090a)   placed           -3.4       -4.8       -4.8      0.100     --     17,533
+=============================  ===============  =========  =========  ========  ========  =====  ==============
+
+.. _placement_first: placement_first.rst
