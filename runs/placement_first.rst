@@ -131,7 +131,7 @@ Cells after synthesis      110,885      119,876
 Standard cell area (um2)   17,058       17,602
 Setup WNS (ps)             -57.6        -1.9
 Setup TNS (ps)             -947.4       -1.9
-Failing endpoints          56           1
+Failing endpoints          51           1
 =========================  ===========  ===========
 
 3.2 M8 straps of the power grid
