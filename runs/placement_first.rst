@@ -177,6 +177,24 @@ the worst slack from -151.4 to -77.1 ps and TNS from -875.7 to -150.6 ps in
 16 s, and resized 22,000 cells. It is left to the stage after the clock
 tree, where the clock arrivals are known.
 
+3.5 Floorplan check on bad inputs
+---------------------------------
+
+The floorplan and scan check passed on the recorded run and was then run on
+the two cases of ``tests/cases``. Both failed, as they must:
+
+.. code-block:: text
+
+    macro turned to face the west edge:
+    FAIL   macros:placement             g_bank\[0\].u_bank.g_desc\[0\].u_desc.u_macro R0
+    floorplan check: 1 failed
+
+    bad settings:
+    FAIL   settings:utilization         starting utilization 0.65, target 0.50
+    FAIL   settings:signal_top          signals up to M8, limit M7
+    FAIL   pins:sides                   eng0_req_ctx[0] bottom, ...
+    floorplan check: 3 failed
+
 4. Not checked
 ==============
 
