@@ -21,6 +21,9 @@ PNR   := laypnr -threads $(THREADS) -no_splash -exit
 SIM   := poppy
 EQUIV := tools/eqcheck_run.sh
 
+# Fails where a log shows a constraint that matched no object.
+pnr_all_matched = ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(1)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
