@@ -48,7 +48,7 @@ $(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints
 define stage
 $(PNR_DIR)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_COMMON)
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
-	$$(call timed,$(1),STAGE_IN=$(4) STAGE_OUT=$(PNR_DIR)/$(1) NETLIST=$(SYNTH_DIR)/atc.v SDC=constraints/atc_func.sdc $$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1)
+	$$(call timed,$(1),STAGE_IN=$(4) STAGE_OUT=$(PNR_DIR)/$(1) NETLIST=$(SYNTH_DIR)/atc.v SDC=constraints/atc_func.sdc $$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 && $$(call pnr_all_matched,$(PNR_DIR)/$(1).log))
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_DIR)/atc.v flow/macro_place.tcl flow/pin_place.tcl flow/passthrough_regions.tcl,))

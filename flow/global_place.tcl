@@ -5,6 +5,13 @@
 source flow/setup.tcl
 load_design
 
+# Every endpoint must be timed before the design is placed.
+set unconstrained $::env(STAGE_OUT)_check_setup.txt
+check_setup -verbose > $unconstrained
+if {[file size $unconstrained]} {
+  error "constraints leave paths untimed, see $unconstrained"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage
