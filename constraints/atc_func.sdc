@@ -17,6 +17,14 @@ create_generated_clock -name clk_csr -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
+# The integration notes allow 30 ps of skew between the two clock ports, which
+# the chip checks and the block's timing model cannot show, so every path
+# between the two clocks carries it on top of the clock uncertainty.
+set_clock_uncertainty -from clk_core -to clk_csr -setup 55
+set_clock_uncertainty -from clk_core -to clk_csr -hold  38
+set_clock_uncertainty -from clk_csr  -to clk_core -setup 55
+set_clock_uncertainty -from clk_csr  -to clk_core -hold  38
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------

@@ -24,6 +24,39 @@ name = "shift"
 sdc  = ["constraints/atc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the block's own
+# ----------------------------------------------------------------------------
+
+# each reset is registered at the pin by its own clock
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_csr_n"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# the tester's budget in shift mode, on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
