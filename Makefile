@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
-.PHONY: all ci test bench lint model perf signoff clean
+.PHONY: all ci ci-early bench clean
 
 all: bench
 
@@ -24,6 +24,16 @@ all: bench
 
 bench:
 	bash tests/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+ci:
+	bash tests/ci.sh
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/atc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 clean:
 	rm -rf $(BUILD)/*
