@@ -17,10 +17,10 @@ SLVT_DESIGN     ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[3-6
 CLOCK_DEF       ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[4-6]_*.def))
 SCAN_NETLIST    ?= $(or $(wildcard $(FINAL_LAYOUT).v),$(call latest_stage,[3-6]_*.v))
 
-.PHONY: checks checks-cases check-fourstate check-fourstate-cases
+.PHONY: checks checks-cases check-fourstate check-fourstate-cases check-slvt check-slvt-cases
 
-checks:       check-fourstate
-checks-cases: check-fourstate-cases
+checks:       check-fourstate check-slvt
+checks-cases: check-fourstate-cases check-slvt-cases
 
 # Runs a case that the check must reject: exit status 1 and a FAIL line.
 expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
@@ -39,4 +39,18 @@ check-fourstate: $(SYNTH_DIR)/atc.v
 
 check-fourstate-cases:
 	@$(call expect_failure,tests/fourstate.sh $(CHECK_DIR)/case_lost_bvalid_reset rtl tests/cases/fourstate_lost_bvalid_reset.sed,$(CHECK_DIR)/case_lost_bvalid_reset.txt,write response valid without reset)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check-slvt:
+	@tests/slvt_share.sh "$(SLVT_DESIGN)" $(SLVT_LIMIT_PCT)
+
+check-slvt-cases:
+	@mkdir -p $(CHECK_DIR)
+	@test -s "$(SLVT_DESIGN)" || { echo "FAIL slvt: no placed layout to make the case from"; exit 1; }
+	sed -f tests/cases/slvt_every_cell.sed "$(SLVT_DESIGN)" > $(CHECK_DIR)/case_slvt_every_cell.def
+	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/case_slvt_every_cell.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_every_cell.txt,every cell SLVT)
+	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/no_such_layout.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_missing.txt,no layout)
 
