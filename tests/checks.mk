@@ -17,10 +17,10 @@ SLVT_DESIGN     ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[3-6
 CLOCK_DEF       ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[4-6]_*.def))
 SCAN_NETLIST    ?= $(or $(wildcard $(FINAL_LAYOUT).v),$(call latest_stage,[3-6]_*.v))
 
-.PHONY: checks checks-cases check-fourstate check-fourstate-cases check-slvt check-slvt-cases
+.PHONY: checks checks-cases check-fourstate check-fourstate-cases check-slvt check-slvt-cases check-scan check-scan-cases
 
-checks:       check-fourstate check-slvt
-checks-cases: check-fourstate-cases check-slvt-cases
+checks:       check-fourstate check-slvt check-scan
+checks-cases: check-fourstate-cases check-slvt-cases check-scan-cases
 
 # Runs a case that the check must reject: exit status 1 and a FAIL line.
 expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
@@ -54,3 +54,14 @@ check-slvt-cases:
 	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/case_slvt_every_cell.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_every_cell.txt,every cell SLVT)
 	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/no_such_layout.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_missing.txt,no layout)
 
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+check-scan:
+	@tests/scan_shift.sh $(CHECK_DIR)/scan "$(SCAN_NETLIST)" $(SCAN_CHAINS)
+
+check-scan-cases:
+	@mkdir -p $(CHECK_DIR)/case_scan_cut
+	python3 tests/cases/scan_cut_chain.py "$(SCAN_NETLIST)" 5 $(CHECK_DIR)/case_scan_cut/atc_cut.v
+	@$(call expect_failure,tests/scan_shift.sh $(CHECK_DIR)/case_scan_cut $(CHECK_DIR)/case_scan_cut/atc_cut.v $(SCAN_CHAINS),$(CHECK_DIR)/case_scan_cut.txt,chain 5 cut)
