@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
@@ -305,19 +305,82 @@ foreach inst $cells {
 verdict scan:flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain without scan"
 verdict scan:enable [expr {$enable_open == 0 && $input_open == 0}] "$enable_open scan enables and $input_open scan inputs not joined"
 
-# Chains count as stitched once the scan inputs reach flops.
-set chain_heads 0
-foreach index [lsearch -all -inline -glob [lmap term [$block getBTerms] {$term getName}] scan_in*] {
-  set net [[$block findBTerm $index] getNet]
-  if {$net eq "NULL"} continue
+# Loads behind the buffers on a net, as instance and pin, with the ports.
+proc loads_behind_buffers {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { incr chain_heads }
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[loads_behind_buffers [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads [list $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list port [$bterm getName]]
+  }
+  return $loads
+}
+
+# Each chain is walked from its scan input, one scan input (or lockup latch)
+# after the other, to the scan output.
+set chain_heads 0
+set chain_lengths {}
+set chain_faults {}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  set net [$term getNet]
+  set length 0
+  set ended ""
+  while {$ended eq ""} {
+    set next {}
+    foreach load [loads_behind_buffers $net] {
+      lassign $load inst pin
+      if {$inst eq "port" && $pin eq "scan_out\[$chain\]"} { set ended $pin }
+      if {$inst ne "port" && ($pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]]))} {
+        lappend next $inst
+      }
+    }
+    if {$ended ne ""} break
+    if {[llength $next] != 1} {
+      if {$length == 0} break
+      lappend chain_faults "chain $chain breaks after $length cells"
+      set ended broken
+      break
+    }
+    set inst [lindex $next 0]
+    incr length
+    set output [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $chain ends open at [$inst getName]"
+      set ended broken
+    }
+  }
+  if {$length > 0} {
+    incr chain_heads
+    lappend chain_lengths $length
+    if {$ended ne "broken"} { incr chained $length }
   }
 }
 if {$chain_heads == 0 && [info exists ::env(SCAN_UNSTITCHED)] && $::env(SCAN_UNSTITCHED) eq "1"} {
-  puts [format "%-6s %-28s %s" "OPEN" scan:chains "not stitched yet, so the 16 chains are not checked"]
+  puts [format "%-6s %-28s %s" "OPEN" scan:chains "not stitched yet, so the $scan_chains chains are not checked"]
 } else {
-  verdict scan:chains [expr {$chain_heads == 16}] "$chain_heads of 16 scan inputs start a chain"
+  verdict scan:chains [expr {$chain_heads == $scan_chains && ![llength $chain_faults]}] \
+    [expr {[llength $chain_faults] ? [join $chain_faults ", "] : "$chain_heads of $scan_chains scan inputs start a chain that reaches its scan output"}]
+  set lockups [llength [lmap inst $cells {expr {[string match DLL* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
+  verdict scan:coverage [expr {$chained == $scan + $lockups}] "$chained cells in chains, $scan scan flops and $lockups lockup latches"
+  if {[llength $chain_lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+    verdict scan:balance [expr {$spread <= 1}] "chain lengths [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths]"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -79,3 +79,16 @@ set mesh_cut_pitch    0.114
 # ----------------------------------------------------------------------------
 
 set place_density     0.60
+set port_buffer       BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains       16
+set scan_main_clock   clk_core
+set scan_lockup_cell  DLLx1_ASAP7_75t_R
+set scan_port_buffer  BUFx2_ASAP7_75t_R
+
+# The reset pipes' first stages take a port straight in, so no chain ends there.
+set scan_end_avoid    {u_core_reset.* u_csr_reset.*}

@@ -3,19 +3,20 @@
 # ============================================================================
 
 REPORT_DIR     := $(ATC_DIR)/reports
-PLACED_DEF     := $(PNR_DIR)/3_2_dplace.def
+PLACED_DEF     := $(PNR_DIR)/3_3_dplace.def
 RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 VIEWER         := openroad -no_splash -exit
 FLOW_SETTINGS  ?=
 FLOW_COMMON    := flow/config.tcl flow/setup.tcl constraints/atc_func.sdc $(FLOW_SETTINGS)
 export FLOW_SETTINGS
 
-.PHONY: synth floorplan global-place detail-place place timing-report layout-image check-floorplan check-floorplan-cases flow-ci
+.PHONY: synth floorplan global-place scan-chain detail-place place timing-report layout-image check-floorplan check-floorplan-cases flow-ci
 
 synth:         $(SYNTH_DIR)/atc.v
 floorplan:     $(PNR_DIR)/2_4_scan.odb
 global-place:  $(PNR_DIR)/3_1_gplace.odb
-detail-place:  $(PNR_DIR)/3_2_dplace.odb
+scan-chain:    $(PNR_DIR)/3_2_scan.odb
+detail-place:  $(PNR_DIR)/3_3_dplace.odb
 place:         detail-place
 flow-ci:       check-floorplan equiv-place
 
@@ -56,16 +57,17 @@ $(eval $(call stage,2_2_tapcell,tapcell,$(PNR_DIR)/2_1_floorplan.odb,$(PNR_DIR)/
 $(eval $(call stage,2_3_pdn,pdn,$(PNR_DIR)/2_2_tapcell.odb,$(PNR_DIR)/2_2_tapcell.odb))
 $(eval $(call stage,2_4_scan,scan_swap,$(PNR_DIR)/2_3_pdn.odb,$(PNR_DIR)/2_3_pdn.odb))
 $(eval $(call stage,3_1_gplace,global_place,$(PNR_DIR)/2_4_scan.odb,$(PNR_DIR)/2_4_scan.odb))
-$(eval $(call stage,3_2_dplace,detail_place,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
+$(eval $(call stage,3_2_scan,scan_chain,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
+$(eval $(call stage,3_3_dplace,detail_place,$(PNR_DIR)/3_2_scan.odb,$(PNR_DIR)/3_2_scan.odb))
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_2_dplace.odb
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_3_dplace.odb
 	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Reports, picture and checks
 # ----------------------------------------------------------------------------
 
-timing-report: $(PNR_DIR)/3_2_dplace.odb
+timing-report: $(PNR_DIR)/3_3_dplace.odb
 	@mkdir -p $(REPORT_DIR)
 	$(call timed,timing_report,STAGE_IN=$< SDC=constraints/atc_func.sdc REPORT=$(REPORT_DIR)/timing_place.txt $(PNR) flow/report_timing.tcl > $(REPORT_DIR)/timing_place.log 2>&1)
 
@@ -76,19 +78,18 @@ layout-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORT_DIR)/atc_placed_full.png $(VIEWER) flow/layout_image.tcl > $(REPORT_DIR)/layout_image.log 2>&1
 	convert $(REPORT_DIR)/atc_placed_full.png -resize 900x -colors 32 $(REPORT_DIR)/atc_placed.png
 
-# The chains are not stitched yet, so the check reports them as open.
 check-floorplan: $(PLACED_DEF)
 	@mkdir -p $(REPORT_DIR)
-	SCAN_UNSTITCHED=1 DEF=$< $(VIEWER) flow/check_floorplan.tcl > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
+	DEF=$< $(VIEWER) flow/check_floorplan.tcl > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check' $(REPORT_DIR)/check_floorplan.txt; exit $$status
 
 # The check must fail on each case of tests/cases.
 check-floorplan-cases: $(PLACED_DEF)
 	@mkdir -p $(REPORT_DIR)
 	sed -f tests/cases/floorplan_macro_facing_edge.sed $< > $(REPORT_DIR)/case_macro_facing_edge.def
-	SCAN_UNSTITCHED=1 DEF=$(REPORT_DIR)/case_macro_facing_edge.def $(VIEWER) flow/check_floorplan.tcl \
+	DEF=$(REPORT_DIR)/case_macro_facing_edge.def $(VIEWER) flow/check_floorplan.tcl \
 	  > $(REPORT_DIR)/case_macro_facing_edge.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_macro_facing_edge.txt
-	SCAN_UNSTITCHED=1 FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl DEF=$< $(VIEWER) flow/check_floorplan.tcl \
+	FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl DEF=$< $(VIEWER) flow/check_floorplan.tcl \
 	  > $(REPORT_DIR)/case_bad_settings.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_bad_settings.txt
