@@ -9,7 +9,7 @@ ATC_DIR        ?= $(BUILD)/atc
 SYNTH_DIR      := $(ATC_DIR)/synth
 PNR_DIR        := $(ATC_DIR)/pnr
 EQUIV_DIR      := $(ATC_DIR)/equiv
-PLACED_NETLIST := $(PNR_DIR)/3_2_dplace.v
+PLACED_NETLIST := $(PNR_DIR)/3_3_dplace.v
 export FLOW_HOME
 
 # ----------------------------------------------------------------------------
