@@ -17,9 +17,10 @@ SLVT_DESIGN     ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[3-6
 CLOCK_DEF       ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[4-6]_*.def))
 SCAN_NETLIST    ?= $(or $(wildcard $(FINAL_LAYOUT).v),$(call latest_stage,[3-6]_*.v))
 
-.PHONY: checks checks-cases check-fourstate check-fourstate-cases check-slvt check-slvt-cases check-scan check-scan-cases
+.PHONY: checks checks-cases check-fourstate check-fourstate-layout check-fourstate-cases \
+        check-slvt check-slvt-cases check-scan check-scan-cases
 
-checks:       check-fourstate check-slvt check-scan
+checks:       check-fourstate check-fourstate-layout check-slvt check-scan
 checks-cases: check-fourstate-cases check-slvt-cases check-scan-cases
 
 # Runs a case that the check must reject: exit status 1 and a FAIL line.
@@ -36,6 +37,11 @@ check-fourstate: $(SYNTH_DIR)/atc.v
 	  tests/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl || status=1; \
 	  tests/fourstate.sh $(CHECK_DIR)/fourstate_synth $(SYNTH_DIR)/atc.v || status=1; \
 	  exit $$status
+
+# The stitched netlist drives scan_out from the last flop of each chain, so
+# that output is judged here as well.
+check-fourstate-layout:
+	@tests/fourstate.sh $(CHECK_DIR)/fourstate_layout "$(SCAN_NETLIST)"
 
 check-fourstate-cases:
 	@$(call expect_failure,tests/fourstate.sh $(CHECK_DIR)/case_lost_bvalid_reset rtl tests/cases/fourstate_lost_bvalid_reset.sed,$(CHECK_DIR)/case_lost_bvalid_reset.txt,write response valid without reset)

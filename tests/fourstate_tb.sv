@@ -92,9 +92,9 @@ module fourstate_tb;
   // --------------------------------------------------------------------------
 
   // Both resets are held for ten cycles of the slower clock and released
-  // together, away from a rising edge.
-  // The block's own assertions are held off until the reset has reached
-  // every register, because their disable condition is unknown before.
+  // together, away from a rising edge. The block's own assertions are held
+  // off until the reset has reached every register, because their disable
+  // condition is unknown before that.
   initial begin
     $assertoff(0, dut);
     rst_core_n = 1'b0;
