@@ -18,10 +18,10 @@ CLOCK_DEF       ?= $(or $(wildcard $(FINAL_LAYOUT).def),$(call latest_stage,[4-6
 SCAN_NETLIST    ?= $(or $(wildcard $(FINAL_LAYOUT).v),$(call latest_stage,[3-6]_*.v))
 
 .PHONY: checks checks-cases check-fourstate check-fourstate-layout check-fourstate-cases \
-        check-slvt check-slvt-cases check-scan check-scan-cases
+        check-slvt check-slvt-cases check-clock check-clock-cases check-scan check-scan-cases
 
-checks:       check-fourstate check-fourstate-layout check-slvt check-scan
-checks-cases: check-fourstate-cases check-slvt-cases check-scan-cases
+checks:       check-fourstate check-fourstate-layout check-slvt check-clock check-scan
+checks-cases: check-fourstate-cases check-slvt-cases check-clock-cases check-scan-cases
 
 # Runs a case that the check must reject: exit status 1 and a FAIL line.
 expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
@@ -59,6 +59,25 @@ check-slvt-cases:
 	sed -f tests/cases/slvt_every_cell.sed "$(SLVT_DESIGN)" > $(CHECK_DIR)/case_slvt_every_cell.def
 	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/case_slvt_every_cell.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_every_cell.txt,every cell SLVT)
 	@$(call expect_failure,tests/slvt_share.sh $(CHECK_DIR)/no_such_layout.def $(SLVT_LIMIT_PCT),$(CHECK_DIR)/case_slvt_missing.txt,no layout)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+check-clock:
+	@tests/clock_tree.sh $(CHECK_DIR)/clock "$(CLOCK_DEF)"
+
+# The tree is taken out of the clocked layout, or out of the placed one
+# while there is none.
+CLOCK_CASE_DEF ?= $(or $(CLOCK_DEF),$(call latest_stage,[3-6]_*.def))
+
+check-clock-cases:
+	@mkdir -p $(CHECK_DIR)
+	@test -s "$(CLOCK_CASE_DEF)" || { echo "FAIL clock: no layout to make the case from"; exit 1; }
+	DEF="$(CLOCK_CASE_DEF)" OUTPUT=$(CHECK_DIR)/case_clock_tree_removed.def \
+	  $(OPENROAD) tests/cases/clock_tree_removed.tcl > $(CHECK_DIR)/case_clock_tree_removed.log 2>&1
+	@$(call expect_failure,tests/clock_tree.sh $(CHECK_DIR)/case_clock_tree_removed $(CHECK_DIR)/case_clock_tree_removed.def,$(CHECK_DIR)/case_clock_tree_removed.txt,clock tree removed)
+	@$(call expect_failure,tests/clock_tree.sh $(CHECK_DIR)/case_clock_missing $(CHECK_DIR)/no_such_layout.def,$(CHECK_DIR)/case_clock_missing.txt,no layout)
 
 # ----------------------------------------------------------------------------
 # Scan shift
