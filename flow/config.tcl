@@ -12,9 +12,17 @@ set site_name           asap7sc7p5t
 set signal_layer_bottom M2
 set signal_layer_top    M7
 set clock_layer_bottom  M4
+
+# The platform's clock wire estimate (51 ohm/um) is for thin layers; the tree
+# routes on M4 and above, so clock wires are estimated as M5 (19 ohm/um).
+set clock_wire_layer    M5
 set supply_layers       {M1 M2 M8 M9}
 set sram_masters        {fakeram7_128x64 fakeram_256x128 fakeram_256x64}
 set dont_use_cells      {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# corner name and Liberty tag, the slow corner first
+set corners             {slow SS fast FF}
+set liberty_releases    {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -92,3 +100,31 @@ set scan_port_buffer  BUFx2_ASAP7_75t_R
 
 # The reset pipes' first stages take a port straight in, so no chain ends there.
 set scan_end_avoid    {u_core_reset.* u_csr_reset.*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer       BUFx12f_ASAP7_75t_SL
+set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# The SRAM clock pins have a tree of their own from a buffer just inside the
+# clock port. Its depth brings them about one SRAM hold time (50 ps) ahead of
+# the registers, so that their inputs need few hold buffers. The slew aim
+# keeps the long branches to the corner banks sharp. Where the tree comes out
+# further ahead, buffers of about 15 ps go in series in front of its root.
+set sram_clock_pin          clk
+set sram_clock_source       clk_core
+set sram_clock_lead         50
+set sram_root_inset         3.0
+set sram_clock_slew         50
+set sram_delay_buffer       BUFx2_ASAP7_75t_SL
+set sram_delay_step         15
+set sram_delay_limit        6
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin          0
+set hold_margin           10

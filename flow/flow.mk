@@ -10,7 +10,7 @@ FLOW_SETTINGS  ?=
 FLOW_COMMON    := flow/config.tcl flow/setup.tcl constraints/atc_func.sdc $(FLOW_SETTINGS)
 export FLOW_SETTINGS
 
-.PHONY: synth floorplan global-place scan-chain detail-place place timing-report layout-image check-floorplan check-floorplan-cases flow-ci
+.PHONY: synth floorplan global-place scan-chain detail-place place cts repair timing-report layout-image check-floorplan check-floorplan-cases flow-ci
 
 synth:         $(SYNTH_DIR)/atc.v
 floorplan:     $(PNR_DIR)/2_4_scan.odb
@@ -18,6 +18,8 @@ global-place:  $(PNR_DIR)/3_1_gplace.odb
 scan-chain:    $(PNR_DIR)/3_2_scan.odb
 detail-place:  $(PNR_DIR)/3_3_dplace.odb
 place:         detail-place
+cts:           $(PNR_DIR)/4_1_cts.odb
+repair:        $(PNR_DIR)/4_2_repair.odb
 flow-ci:       check-floorplan equiv-place
 
 # ----------------------------------------------------------------------------
@@ -59,6 +61,8 @@ $(eval $(call stage,2_4_scan,scan_swap,$(PNR_DIR)/2_3_pdn.odb,$(PNR_DIR)/2_3_pdn
 $(eval $(call stage,3_1_gplace,global_place,$(PNR_DIR)/2_4_scan.odb,$(PNR_DIR)/2_4_scan.odb))
 $(eval $(call stage,3_2_scan,scan_chain,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
 $(eval $(call stage,3_3_dplace,detail_place,$(PNR_DIR)/3_2_scan.odb,$(PNR_DIR)/3_2_scan.odb))
+$(eval $(call stage,4_1_cts,cts,$(PNR_DIR)/3_3_dplace.odb,$(PNR_DIR)/3_3_dplace.odb))
+$(eval $(call stage,4_2_repair,repair_timing,$(PNR_DIR)/4_1_cts.odb,$(PNR_DIR)/4_1_cts.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_3_dplace.odb
 	@test -f $@

@@ -22,16 +22,22 @@ foreach sram $sram_masters {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views, slow and fast corners
 # ----------------------------------------------------------------------------
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# The SRAMs have one typical view, read at both corners and derated in the SDC.
+# Each group's file is named by its release, since a later SIMPLE release
+# stands beside the first at FF.
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} $liberty_releases {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    }
   }
-}
-foreach sram $sram_masters {
-  read_liberty $platform/lib/NLDM/$sram.lib
+  foreach sram $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -47,7 +53,11 @@ proc load_design {} {
     link_design $::design_top
   }
   read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
   if {[[ord::get_db_block] getRows] ne ""} {
     set_layers
@@ -58,6 +68,40 @@ proc load_design {} {
 proc set_layers {} {
   set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top \
                      -clock  $::clock_layer_bottom-$::signal_layer_top
+}
+
+# Slack of the design and of each corner, and the design rules, into the
+# stage's log.
+proc report_stage_timing {} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  dict for {corner tag} $::corners {
+    puts "timing: corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout
+  report_vt_share
+}
+
+# Share of each threshold voltage among the standard cells, taps and fill
+# left out.
+proc report_vt_share {} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  dict for {vt count} $counts {
+    puts [format "cells: %-2s %7d  %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+  }
 }
 
 proc save_stage {} {
