@@ -1,0 +1,720 @@
+#!/usr/bin/env python3
+# ============================================================================
+# atc_perf.py : Cycle-level model of the ATC lookup path
+# ============================================================================
+
+import argparse
+import collections
+import multiprocessing
+import random
+import sys
+
+# ----------------------------------------------------------------------------
+# Fixed sizes
+# ----------------------------------------------------------------------------
+
+NUM_PORTS     = 4
+NUM_BANKS     = 4
+NUM_SETS      = 128
+NUM_WAYS      = 4
+NUM_WALKS     = 8
+ROOT_SETS     = 256
+ROOT_WAYS     = 2
+WALK_LINGER   = 16
+INGRESS_DEPTH = 2
+BANK_IN_DEPTH = 2
+COMPARE_DEPTH = 3
+MISS_Q_DEPTH  = 2
+FILL_CYCLES   = 3
+ROOT_CYCLES   = 1
+HIT_LATENCY   = 15
+
+# edges from the compare register to pipeline stage 1, and from there to the slot
+GRANT_TO_STAGE1 = 3
+
+
+class Lookup:
+    __slots__ = ("port", "key", "bank", "set", "ctx", "accept", "stage1")
+
+    def __init__(self, port, key, bank, set_index, ctx, accept):
+        self.port = port
+        self.key = key
+        self.bank = bank
+        self.set = set_index
+        self.ctx = ctx
+        self.accept = accept
+        self.stage1 = None
+
+
+class Walk:
+    __slots__ = ("key", "bank", "set", "ctx", "reads_left", "next_cycle", "wants_req",
+                 "done", "end", "fill_due", "parked", "root_miss")
+
+    def __init__(self, key, bank, set_index, ctx):
+        self.key = key
+        self.bank = bank
+        self.set = set_index
+        self.ctx = ctx
+        self.reads_left = 0
+        self.next_cycle = 0
+        self.wants_req = False
+        self.done = False
+        self.end = 0
+        self.fill_due = False
+        self.parked = 0
+        self.root_miss = False
+
+
+# ----------------------------------------------------------------------------
+# Cache state
+# ----------------------------------------------------------------------------
+
+class BankCache:
+    """Tags and tree pseudo-LRU of one bank."""
+
+    def __init__(self):
+        self.ways = [[None] * NUM_WAYS for _ in range(NUM_SETS)]
+        self.plru = [[0, 0, 0] for _ in range(NUM_SETS)]
+
+    def touch(self, set_index, way):
+        bits = self.plru[set_index]
+        bits[0] = 0 if way >= 2 else 1
+        if way < 2:
+            bits[1] = 0 if way == 1 else 1
+        else:
+            bits[2] = 0 if way == 3 else 1
+
+    def victim(self, set_index):
+        bits = self.plru[set_index]
+        if bits[0]:
+            return 2 + bits[2]
+        return bits[1]
+
+    def lookup(self, set_index, key):
+        ways = self.ways[set_index]
+        for way in range(NUM_WAYS):
+            if ways[way] == key:
+                self.touch(set_index, way)
+                return True
+        return False
+
+    def fill(self, set_index, key):
+        ways = self.ways[set_index]
+        if key in ways:
+            way = ways.index(key)
+        elif None in ways:
+            way = ways.index(None)
+        else:
+            way = self.victim(set_index)
+        ways[way] = key
+        self.touch(set_index, way)
+
+
+class RootCache:
+    def __init__(self):
+        self.ways = [[None] * ROOT_WAYS for _ in range(ROOT_SETS)]
+        self.lru = [0] * ROOT_SETS
+
+    def lookup(self, ctx):
+        set_index = ctx & 0xFF
+        ways = self.ways[set_index]
+        for way in range(ROOT_WAYS):
+            if ways[way] == ctx:
+                self.lru[set_index] = 1 - way
+                return True
+        return False
+
+    def fill(self, ctx):
+        set_index = ctx & 0xFF
+        ways = self.ways[set_index]
+        if ctx in ways:
+            way = ways.index(ctx)
+        elif None in ways:
+            way = ways.index(None)
+        else:
+            way = self.lru[set_index]
+        ways[way] = ctx
+        self.lru[set_index] = 1 - way
+
+
+# ----------------------------------------------------------------------------
+# Workload
+# ----------------------------------------------------------------------------
+
+class Workload:
+    """Key source: resident keys for hits, new keys for misses."""
+
+    def __init__(self, rng, caches, contexts, miss_rate, miss_reuse, pattern):
+        self.rng = rng
+        self.caches = caches
+        self.contexts = contexts
+        self.miss_rate = miss_rate
+        self.miss_reuse = miss_reuse
+        self.pattern = pattern
+        self.next_key = 0
+        self.key_place = {}
+        self.key_ctx = {}
+        self.recent_misses = collections.deque(maxlen=8)
+
+    def new_key(self, bank=None):
+        rng = self.rng
+        key = self.next_key
+        self.next_key += 1
+        if bank is None:
+            bank = rng.randrange(NUM_BANKS)
+        self.key_place[key] = (bank, rng.randrange(NUM_SETS))
+        self.key_ctx[key] = rng.choice(self.contexts)
+        return key
+
+    def warm(self):
+        for bank in range(NUM_BANKS):
+            for set_index in range(NUM_SETS):
+                for way in range(NUM_WAYS):
+                    key = self.new_key(bank)
+                    self.key_place[key] = (bank, set_index)
+                    self.caches[bank].ways[set_index][way] = key
+
+    def resident(self, bank):
+        rng = self.rng
+        cache = self.caches[bank]
+        while True:
+            set_index = rng.randrange(NUM_SETS)
+            ways = [key for key in cache.ways[set_index] if key is not None]
+            if ways:
+                return rng.choice(ways)
+
+    def draw(self, port):
+        rng = self.rng
+        if self.pattern == "own-bank":
+            return self.resident(port)
+        if rng.random() < self.miss_rate:
+            if self.recent_misses and rng.random() < self.miss_reuse:
+                return rng.choice(self.recent_misses)
+            key = self.new_key()
+            self.recent_misses.append(key)
+            return key
+        return self.resident(rng.randrange(NUM_BANKS))
+
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+
+class Model:
+    def __init__(self, pipes=4, slots=16, queue_depth=2, miss_entries=16,
+                 dist_stages=6, mem_latency=50, contexts="live", miss_rate=0.02,
+                 miss_reuse=0.25, pattern="random", rsp_ready=None, senders=None,
+                 seed=1):
+        self.pipes = pipes
+        self.slots = slots
+        self.queue_depth = queue_depth
+        self.miss_entries = miss_entries
+        self.dist_stages = dist_stages
+        self.mem_latency = mem_latency
+        self.rsp_ready = rsp_ready or (lambda port, cycle: True)
+        self.senders = senders if senders is not None else list(range(NUM_PORTS))
+        rng = random.Random(seed)
+        self.rng = rng
+
+        # contexts
+        if contexts == "live":
+            # 256 contexts, at most two per root-pointer set
+            per_set = collections.Counter()
+            live = []
+            while len(live) < 256:
+                ctx = rng.randrange(4096)
+                if ctx in live or per_set[ctx & 0xFF] >= 2:
+                    continue
+                per_set[ctx & 0xFF] += 1
+                live.append(ctx)
+        else:
+            live = list(range(4096))
+        self.caches = [BankCache() for _ in range(NUM_BANKS)]
+        self.root = RootCache()
+        self.work = Workload(rng, self.caches, live, miss_rate, miss_reuse, pattern)
+        self.work.warm()
+        for ctx in live:
+            self.root.fill(ctx)
+
+        # request ports
+        self.ingress = [collections.deque() for _ in range(NUM_PORTS)]
+        self.credits = [slots] * NUM_PORTS
+        self.credit_return = collections.defaultdict(lambda: [0] * NUM_PORTS)
+        self.queues = [[collections.deque() for _ in range(NUM_BANKS)] for _ in range(NUM_PORTS)]
+        self.xbar_rr = [0] * NUM_BANKS
+
+        # banks
+        self.bank_in = [collections.deque() for _ in range(NUM_BANKS)]
+        self.bank_in_ready = [True] * NUM_BANKS
+        self.tag_stage = [None] * NUM_BANKS
+        self.compare = [collections.deque() for _ in range(NUM_BANKS)]
+        self.miss_q = [collections.deque() for _ in range(NUM_BANKS)]
+        self.fill_busy = [0] * NUM_BANKS
+        self.fill_write = [None] * NUM_BANKS
+        self.fill_wait = [collections.deque() for _ in range(NUM_BANKS)]
+
+        # pool and pipelines
+        self.reserved = collections.defaultdict(int)
+        self.pool_rr = 0
+        self.walker_wait = 0
+
+        # response ports
+        self.ready_slots = [[] for _ in range(NUM_PORTS)]
+        self.slot_writes = collections.defaultdict(int)
+        self.egress = [None] * NUM_PORTS
+
+        # walker
+        self.entries = []
+        self.waiting = collections.deque()
+        self.walks = [None] * NUM_WALKS
+        self.res_queue = collections.deque()
+        self.res_reg = None
+        self.miss_rr = 0
+        self.mem_rr = 0
+        self.mem_inflight = collections.defaultdict(list)
+
+        # statistics
+        self.cycle = 0
+        self.window_start = 0
+        self.reset_stats()
+
+    def reset_stats(self):
+        self.window_start = self.cycle
+        self.done = [0] * NUM_PORTS
+        self.latency = [collections.Counter() for _ in range(NUM_PORTS)]
+        self.hits = 0
+        self.misses = 0
+        self.walk_starts = 0
+        self.root_misses = 0
+        self.parks = 0
+        self.walk_busy = 0
+        self.entries_full = 0
+        self.multi_write_cycles = 0
+        self.max_writes = 0
+        self.pipe_busy = 0
+        self.walker_held_grants = 0
+
+    # ------------------------------------------------------------------------
+    # One cycle: state at edge t, computes edge t+1
+    # ------------------------------------------------------------------------
+
+    def step(self):
+        t = self.cycle
+        edge = t + 1
+
+        # engine responses
+        for port in range(NUM_PORTS):
+            item = self.egress[port]
+            handshake = item is not None and self.rsp_ready(port, t)
+            if handshake:
+                self.done[port] += 1
+                self.latency[port][edge - item.accept] += 1
+                self.egress[port] = None
+            if self.egress[port] is None and self.ready_slots[port]:
+                ready = [i for i in self.ready_slots[port] if i.stage1 + self.dist_stages <= t]
+                if ready:
+                    pick = min(ready, key=lambda i: i.stage1)
+                    self.ready_slots[port].remove(pick)
+                    self.egress[port] = pick
+                    self.credit_return[edge + 2][port] += 1
+
+        # slot writes of this edge
+        for port in range(NUM_PORTS):
+            writes = self.slot_writes.pop((port, edge), 0)
+            if writes > 1:
+                self.multi_write_cycles += 1
+            self.max_writes = max(self.max_writes, writes)
+
+        # pool: walker record into a pipe not reserved for this cycle
+        free_now = self.pipes - self.reserved.pop(t, 0)
+        if self.res_reg is not None:
+            if free_now > 0:
+                self.enter_pipe(self.res_reg, edge)
+                self.res_reg = None
+                free_now -= 1
+                self.walker_wait = 0
+            else:
+                self.walker_wait += 1
+        self.pipe_busy += self.pipes - free_now
+
+        # pool: bank grants for cycle t+2
+        limit = self.pipes - (1 if self.walker_wait >= 4 else 0)
+        if self.walker_wait >= 4:
+            self.walker_held_grants += 1
+        granted = []
+        for offset in range(NUM_BANKS):
+            bank = (self.pool_rr + offset) % NUM_BANKS
+            if len(granted) == limit:
+                break
+            head = self.compare[bank][0] if self.compare[bank] else None
+            if head is not None and head[1]:
+                granted.append(bank)
+        if granted:
+            self.pool_rr = (granted[-1] + 1) % NUM_BANKS
+            self.reserved[t + 2] += len(granted)
+
+        # bank compare register: grant or miss queue
+        miss_room = [len(q) < MISS_Q_DEPTH for q in self.miss_q]
+        for bank in range(NUM_BANKS):
+            if not self.compare[bank]:
+                continue
+            lookup, hit = self.compare[bank][0]
+            if hit and bank in granted:
+                self.compare[bank].popleft()
+                self.enter_pipe(lookup, edge + GRANT_TO_STAGE1 - 1)
+            elif not hit and miss_room[bank]:
+                self.compare[bank].popleft()
+                self.miss_q[bank].append((lookup, edge))
+
+        # bank tag stage and tag reads
+        for bank in range(NUM_BANKS):
+            staged = self.tag_stage[bank]
+            count = len(self.compare[bank]) + (1 if staged is not None else 0)
+            if staged is not None:
+                self.compare[bank].append(staged)
+                self.tag_stage[bank] = None
+            if self.fill_busy[bank] > 0:
+                self.fill_busy[bank] -= 1
+                if self.fill_busy[bank] == 0:
+                    self.caches[bank].fill(*self.fill_write[bank])
+                    self.fill_write[bank] = None
+                continue
+            if self.bank_in[bank] and count <= COMPARE_DEPTH - 1:
+                lookup = self.bank_in[bank].popleft()
+                hit = self.caches[bank].lookup(lookup.set, lookup.key)
+                if hit:
+                    self.hits += 1
+                else:
+                    self.misses += 1
+                self.tag_stage[bank] = (lookup, hit)
+
+        # bank fill acceptance; F0..F2 hold the tag reads of the next three cycles
+        for bank in range(NUM_BANKS):
+            if self.fill_busy[bank] == 0 and self.fill_write[bank] is None and self.fill_wait[bank]:
+                walk = self.fill_wait[bank].popleft()
+                walk.fill_due = False
+                self.fill_busy[bank] = FILL_CYCLES
+                self.fill_write[bank] = (walk.set, walk.key)
+
+        # request crossbar; queue room is taken from the registered counts
+        queue_room = [[len(self.queues[port][bank]) < self.queue_depth for bank in range(NUM_BANKS)]
+                      for port in range(NUM_PORTS)]
+        for bank in range(NUM_BANKS):
+            if not self.bank_in_ready[bank]:
+                continue
+            for offset in range(NUM_PORTS):
+                port = (self.xbar_rr[bank] + offset) % NUM_PORTS
+                if self.queues[port][bank]:
+                    self.bank_in[bank].append(self.queues[port][bank].popleft())
+                    self.xbar_rr[bank] = (port + 1) % NUM_PORTS
+                    break
+        for bank in range(NUM_BANKS):
+            self.bank_in_ready[bank] = len(self.bank_in[bank]) <= BANK_IN_DEPTH - 1
+
+        # request ports: ingress head to its bank queue, then accept
+        returned = self.credit_return.pop(edge, None)
+        for port in range(NUM_PORTS):
+            ingress = self.ingress[port]
+            occupancy = len(ingress)
+            if ingress and queue_room[port][ingress[0].bank]:
+                lookup = ingress.popleft()
+                self.queues[port][lookup.bank].append(lookup)
+            if returned:
+                self.credits[port] += returned[port]
+            if port in self.senders and occupancy <= INGRESS_DEPTH - 1 and self.credits[port] > 0:
+                key = self.work.draw(port)
+                bank, set_index = self.work.key_place[key]
+                self.credits[port] -= 1
+                ingress.append(Lookup(port, key, bank, set_index, self.work.key_ctx[key], edge))
+
+        self.walker(t, edge)
+        self.cycle = edge
+
+    def enter_pipe(self, lookup, stage1_edge):
+        lookup.stage1 = stage1_edge
+        self.ready_slots[lookup.port].append(lookup)
+        self.slot_writes[(lookup.port, stage1_edge + self.dist_stages)] += 1
+
+    # ------------------------------------------------------------------------
+    # Walker
+    # ------------------------------------------------------------------------
+
+    def walker(self, t, edge):
+        walks = self.walks
+
+        # result register, one parked entry a cycle
+        if self.res_reg is None and self.res_queue:
+            entry = self.res_queue.popleft()
+            self.entries.remove(entry)
+            self.res_reg = entry[0]
+            walk = entry[1]
+            walk.parked -= 1
+
+        # memory responses and root-pointer reads
+        for walk in self.mem_inflight.pop(t, []):
+            walk.next_cycle = t
+        for walk in walks:
+            if walk is None or walk.done or walk.wants_req or walk.next_cycle != t:
+                continue
+            if walk.reads_left == 0:
+                walk.done = True
+                walk.end = edge
+                walk.fill_due = True
+                self.fill_wait[walk.bank].append(walk)
+                for entry in self.entries:
+                    if entry[1] is walk:
+                        self.res_queue.append(entry)
+            else:
+                if walk.root_miss and walk.reads_left == 2:
+                    self.root.fill(walk.ctx)
+                walk.wants_req = True
+
+        # memory request register, one request a cycle
+        for offset in range(NUM_WALKS):
+            index = (self.mem_rr + offset) % NUM_WALKS
+            walk = walks[index]
+            if walk is not None and walk.wants_req:
+                walk.wants_req = False
+                walk.reads_left -= 1
+                # register at edge, handshake one later, answer after the memory latency
+                self.mem_inflight[edge + 1 + self.mem_latency + 1].append(walk)
+                self.mem_rr = (index + 1) % NUM_WALKS
+                break
+
+        # free finished walks
+        for index, walk in enumerate(walks):
+            if (walk is not None and walk.done and not walk.fill_due and walk.parked == 0
+                    and edge >= walk.end + WALK_LINGER):
+                walks[index] = None
+
+        # start the oldest waiting entry
+        free = [index for index, walk in enumerate(walks) if walk is None]
+        if self.waiting and free:
+            entry = self.waiting.popleft()
+            lookup = entry[0]
+            walk = Walk(lookup.key, lookup.bank, lookup.set, lookup.ctx)
+            hit = self.root.lookup(lookup.ctx)
+            walk.root_miss = not hit
+            walk.reads_left = 2 if hit else 3
+            walk.next_cycle = edge + ROOT_CYCLES
+            walks[free[0]] = walk
+            self.walk_starts += 1
+            if not hit:
+                self.root_misses += 1
+            entry[1] = walk
+            walk.parked += 1
+            for other in list(self.waiting):
+                if other[0].key == lookup.key:
+                    self.waiting.remove(other)
+                    other[1] = walk
+                    walk.parked += 1
+                    self.parks += 1
+
+        # take one miss a cycle, round-robin over the banks
+        if len(self.entries) < self.miss_entries:
+            for offset in range(NUM_BANKS):
+                bank = (self.miss_rr + offset) % NUM_BANKS
+                if self.miss_q[bank] and self.miss_q[bank][0][1] <= t:
+                    lookup = self.miss_q[bank].popleft()[0]
+                    self.miss_rr = (bank + 1) % NUM_BANKS
+                    entry = [lookup, None]
+                    self.entries.append(entry)
+                    for walk in walks:
+                        if walk is not None and walk.key == lookup.key:
+                            entry[1] = walk
+                            walk.parked += 1
+                            self.parks += 1
+                            if walk.done:
+                                self.res_queue.append(entry)
+                            break
+                    else:
+                        self.waiting.append(entry)
+                    break
+        else:
+            self.entries_full += 1
+
+        self.walk_busy += sum(1 for walk in walks if walk is not None and not walk.done)
+
+    # ------------------------------------------------------------------------
+    # Runs
+    # ------------------------------------------------------------------------
+
+    def run(self, warm, window):
+        for _ in range(warm):
+            self.step()
+        self.reset_stats()
+        for _ in range(window):
+            self.step()
+        return self.summary()
+
+    def summary(self):
+        cycles = self.cycle - self.window_start
+        total = collections.Counter()
+        for counter in self.latency:
+            total.update(counter)
+        count = sum(total.values())
+        looked = self.hits + self.misses
+        return {
+            "rate": sum(self.done) / cycles,
+            "port_rate": [done / cycles for done in self.done],
+            "hit_rate": self.hits / looked if looked else 0.0,
+            "root_hit_rate": 1 - self.root_misses / self.walk_starts if self.walk_starts else 1.0,
+            "walks_per_cycle": self.walk_starts / cycles,
+            "walk_occupancy": self.walk_busy / cycles,
+            "entries_full": self.entries_full / cycles,
+            "parks": self.parks,
+            "mean_latency": sum(k * v for k, v in total.items()) / count if count else 0.0,
+            "max_latency": max(total) if total else 0,
+            "port_max_latency": [max(c) if c else 0 for c in self.latency],
+            "port_mean_latency": [sum(k * v for k, v in c.items()) / sum(c.values()) if c else 0.0
+                                  for c in self.latency],
+            "multi_write_cycles": self.multi_write_cycles,
+            "max_writes": self.max_writes,
+            "pipe_use": self.pipe_busy / cycles / self.pipes,
+            "cycles": cycles,
+        }
+
+
+# ----------------------------------------------------------------------------
+# Experiments
+# ----------------------------------------------------------------------------
+
+WARM = 2000
+WINDOW = 20000
+TARGET = {2: 1.8, 3: 3.0, 4: 3.0}
+
+
+def single_latency(dist_stages):
+    """Latency of one lone hit from every port to every bank."""
+    values = []
+    for port in range(NUM_PORTS):
+        for bank in range(NUM_BANKS):
+            model = Model(dist_stages=dist_stages, senders=[])
+            key = model.work.resident(bank)
+            lookup = Lookup(port, key, bank, model.work.key_place[key][1], 0, 1)
+            model.cycle = 1
+            model.credits[port] -= 1
+            model.ingress[port].append(lookup)
+            for _ in range(40):
+                model.step()
+            values.append(max(model.latency[port]))
+    return values
+
+
+def sweep_point(args):
+    pipes, slots, depth, entries, seed = args
+    model = Model(pipes=pipes, slots=slots, queue_depth=depth, miss_entries=entries, seed=seed)
+    return args, model.run(WARM, WINDOW)
+
+
+def backpressure(pipes, pattern, stall, seed):
+    """Engine 0 holds its response ready low for 1,000 cycles."""
+    def ready(port, cycle):
+        return port != 0 or not (stall and WARM <= cycle < WARM + 1000)
+    model = Model(pipes=pipes, pattern=pattern, rsp_ready=ready, seed=seed)
+    for _ in range(WARM):
+        model.step()
+    model.reset_stats()
+    for _ in range(1000):
+        model.step()
+    return model.summary()
+
+
+def table(rows, headers):
+    widths = [max(len(str(h)), *(len(str(r[i])) for r in rows)) for i, h in enumerate(headers)]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(headers, widths)), rule]
+    for row in rows:
+        lines.append("  ".join(str(v).ljust(w) for v, w in zip(row, widths)))
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="ATC lookup-path performance model")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--dist-stages", type=int, default=6)
+    parser.add_argument("--quick", action="store_true", help="recommended settings only")
+    options = parser.parse_args()
+    failures = []
+
+    # lone hit latency
+    latencies = single_latency(options.dist_stages)
+    print(f"Lone hit latency over 16 port and bank pairs: {min(latencies)} to {max(latencies)} cycles")
+    if max(latencies) != HIT_LATENCY or min(latencies) != HIT_LATENCY:
+        failures.append(f"lone hit latency {min(latencies)}..{max(latencies)}, expected {HIT_LATENCY}")
+
+    # sustained rate sweep
+    if options.quick:
+        points = [(p, 16, 2, 16, options.seed) for p in (2, 3, 4)]
+    else:
+        points = [(p, s, d, e, options.seed)
+                  for p in (2, 3, 4) for s in (12, 16, 20) for d in (1, 2, 3) for e in (8, 16)]
+    with multiprocessing.Pool(min(options.jobs, 4)) as pool:
+        results = dict(pool.map(sweep_point, points))
+
+    rows = []
+    for point in points:
+        pipes, slots, depth, entries, _ = point
+        r = results[point]
+        verdict = "met" if r["rate"] >= TARGET[pipes] else "not met"
+        rows.append((pipes, slots, depth, entries, f"{r['rate']:.3f}", TARGET[pipes], verdict,
+                     f"{r['hit_rate']:.3f}", f"{r['mean_latency']:.1f}", r["max_latency"],
+                     f"{r['walk_occupancy']:.2f}", f"{r['pipe_use']:.2f}", r["multi_write_cycles"]))
+    print()
+    print("Sustained rate, 256 live contexts, %d measured cycles after %d warm" % (WINDOW, WARM))
+    print(table(rows, ["pipes", "slots", "queue", "miss", "lookups/cycle", "target", "",
+                       "hit rate", "mean lat", "max lat", "walks busy", "pipe use", "multi-write"]))
+
+    # response slots written by several pipelines in one cycle
+    print()
+    print("Several results for one port in one cycle (16 slots, queue 2, 16 entries)")
+    rows = []
+    for pipes in (2, 3, 4):
+        r = results.get((pipes, 16, 2, 16, options.seed))
+        port_cycles = r["cycles"] * NUM_PORTS
+        rows.append((pipes, r["multi_write_cycles"], f"{r['multi_write_cycles'] / port_cycles:.4f}",
+                     r["max_writes"], f"{r['rate']:.3f}"))
+    print(table(rows, ["pipes", "port-cycles with 2+", "fraction", "most in a cycle", "lookups/cycle"]))
+
+    # engine 0 not ready
+    print()
+    print("Engine 0 response ready low for 1,000 cycles, engines 1 to 3 sending (4 pipelines)")
+    rows = []
+    for pattern in ("own-bank", "random"):
+        for stall in (False, True):
+            r = backpressure(4, pattern, stall, options.seed)
+            others = r["port_mean_latency"][1:]
+            rows.append((pattern, "low" if stall else "high",
+                         f"{sum(others) / 3:.1f}", max(r["port_max_latency"][1:]),
+                         " ".join(f"{x:.2f}" for x in r["port_rate"])))
+            if pattern == "own-bank" and max(r["port_max_latency"][1:]) != HIT_LATENCY:
+                failures.append(f"engines 1 to 3 latency {max(r['port_max_latency'][1:])}, engine 0 ready {stall}")
+    print(table(rows, ["traffic", "engine 0 ready", "engines 1-3 mean lat", "engines 1-3 max lat",
+                       "lookups/cycle per port"]))
+
+    # contexts over all 4,096
+    print()
+    print("Contexts spread over all 4,096 (16 slots, queue 2, 16 entries)")
+    rows = []
+    for pipes in (2, 3, 4):
+        model = Model(pipes=pipes, contexts="all", seed=options.seed)
+        r = model.run(WARM, WINDOW)
+        base = results[(pipes, 16, 2, 16, options.seed)]
+        rows.append((pipes, f"{r['root_hit_rate']:.3f}", f"{r['rate']:.3f}", f"{base['rate']:.3f}",
+                     f"{r['walks_per_cycle']:.4f}", f"{r['walk_occupancy']:.2f}", f"{r['entries_full']:.2f}"))
+    print(table(rows, ["pipes", "root hit rate", "lookups/cycle", "with 256 live", "walks/cycle",
+                       "walks busy", "entries full"]))
+
+    if failures:
+        for failure in failures:
+            print("FAIL:", failure)
+        return 1
+    print()
+    print("PASS: lone hit latency and engine 0 isolation")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
