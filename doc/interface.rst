@@ -310,9 +310,8 @@ returns 0.
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ====================================================
 0x000   ID               RO      0x41544301  Constant
-0x004   CONFIG           RO      0x00081004  [3:0] distribution pipelines, [15:8] credits per
-                                             port (16), [23:16] walks (8); the reset value shown
-                                             is for four pipelines
+0x004   CONFIG           RO      0x00081002  [3:0] distribution pipelines (2), [15:8] credits
+                                             per port (16), [23:16] walks (8)
 0x010   CTX_BASE_LO      RW      0           [31:15] CTX_BASE bits 31:15; [14:0] read 0
 0x014   CTX_BASE_HI      RW      0           [15:0] CTX_BASE bits 47:32; [31:16] read 0
 0x020   SD_CMD           RW      0           Write: [11:0] context to shoot down. Read: the

@@ -9,7 +9,7 @@ package atc_pkg;
   // --------------------------------------------------------------------------
 
   // sizing parameter, 2 to 4
-  parameter int NUM_DIST_PIPES = 4;
+  parameter int NUM_DIST_PIPES = 2;
 
   parameter int NUM_PORTS        = 4;
   parameter int NUM_BANKS        = 4;

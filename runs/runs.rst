@@ -18,3 +18,8 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
+
+The number of distribution pipelines was set from the first synthesis at
+two, three and four pipelines; see `sizing`_.
+
+.. _sizing: sizing.rst
