@@ -2177,7 +2177,8 @@ module atc_tb;
       exp_walks += 7;
       exp_faults += 7;
 
-      // parity errors in a fetched descriptor
+      // parity errors in a fetched descriptor; a parity error in a cached
+      // descriptor cannot be made from the ports, so it is not covered here
       desc = build_desc(1'b1, 25'd100, 36'h5, 4'h1, 5'd0, 13'd2, 16'h2);
       desc[17] = ~desc[17];
       key = new_key(ctx_a, 9'h0E0, desc);
