@@ -82,6 +82,11 @@ set mesh_offset_m8    5.4
 # Via arrays above M6 at the default pitch break V6 and V8 spacing.
 set mesh_cut_pitch    0.114
 
+# Bumps of each rail 50 um apart, 16 um pads, feeding the M9 straps beneath.
+set bump_layer        M9
+set bump_pitch        50.0
+set bump_pad          16.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -128,3 +133,15 @@ set sram_delay_limit        6
 
 set setup_margin          0
 set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment      0.25
+
+# Filler cells only: decap cells placed after routing can break spacing to
+# the wires. Each threshold voltage has its own, since a gap takes the
+# implant of its neighbours.
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

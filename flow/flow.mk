@@ -1,16 +1,18 @@
 # ============================================================================
-# flow.mk : Layout stages through detailed placement
+# flow.mk : Layout stages from floorplan to GDS
 # ============================================================================
 
 REPORT_DIR     := $(ATC_DIR)/reports
+FINAL_DIR      := $(ATC_DIR)/final
 PLACED_DEF     := $(PNR_DIR)/3_3_dplace.def
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 VIEWER         := openroad -no_splash -exit
 FLOW_SETTINGS  ?=
 FLOW_COMMON    := flow/config.tcl flow/setup.tcl constraints/atc_func.sdc $(FLOW_SETTINGS)
 export FLOW_SETTINGS
 
-.PHONY: synth floorplan global-place scan-chain detail-place place cts repair timing-report layout-image check-floorplan check-floorplan-cases flow-ci
+.PHONY: synth floorplan global-place scan-chain detail-place place cts repair global-route detail-route fill final gds timing-report layout-image check-floorplan check-floorplan-cases flow-ci
 
 synth:         $(SYNTH_DIR)/atc.v
 floorplan:     $(PNR_DIR)/2_4_scan.odb
@@ -20,6 +22,11 @@ detail-place:  $(PNR_DIR)/3_3_dplace.odb
 place:         detail-place
 cts:           $(PNR_DIR)/4_1_cts.odb
 repair:        $(PNR_DIR)/4_2_repair.odb
+global-route:  $(PNR_DIR)/5_1_grt.odb
+detail-route:  $(PNR_DIR)/5_2_route.odb
+fill:          $(PNR_DIR)/5_3_fill.odb
+final:         $(FINAL_DIR)/atc.def $(FINAL_DIR)/atc.v
+gds:           $(FINAL_DIR)/atc.gds
 flow-ci:       check-floorplan equiv-place
 
 # ----------------------------------------------------------------------------
@@ -63,6 +70,30 @@ $(eval $(call stage,3_2_scan,scan_chain,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1
 $(eval $(call stage,3_3_dplace,detail_place,$(PNR_DIR)/3_2_scan.odb,$(PNR_DIR)/3_2_scan.odb))
 $(eval $(call stage,4_1_cts,cts,$(PNR_DIR)/3_3_dplace.odb,$(PNR_DIR)/3_3_dplace.odb))
 $(eval $(call stage,4_2_repair,repair_timing,$(PNR_DIR)/4_1_cts.odb,$(PNR_DIR)/4_1_cts.odb))
+$(eval $(call stage,5_1_grt,global_route,$(PNR_DIR)/4_2_repair.odb,$(PNR_DIR)/4_2_repair.odb))
+$(eval $(call stage,5_2_route,detail_route,$(PNR_DIR)/5_1_grt.odb,$(PNR_DIR)/5_1_grt.odb))
+$(eval $(call stage,5_3_fill,fill,$(PNR_DIR)/5_2_route.odb,$(PNR_DIR)/5_2_route.odb))
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+$(FINAL_DIR)/atc.def $(FINAL_DIR)/atc.v: $(PNR_DIR)/5_3_fill.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(PNR_DIR)/5_3_fill.def $(FINAL_DIR)/atc.def
+	cp $(PNR_DIR)/5_3_fill.v $(FINAL_DIR)/atc.v
+
+# The cells keep their layouts as instances. The SRAMs have no layout in the
+# platform and stay empty cells (black boxes) under their names.
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach sram,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/atc.gds: $(FINAL_DIR)/atc.def flow/gds_merge.py
+	$(call timed,gds,klayout -zz -r flow/gds_merge.py -rd def=$< -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd black_boxes="fakeram*" > $(FINAL_DIR)/gds.log 2>&1)
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_3_dplace.odb
 	@test -f $@
@@ -97,3 +128,49 @@ check-floorplan-cases: $(PLACED_DEF)
 	FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl DEF=$< $(VIEWER) flow/check_floorplan.tcl \
 	  > $(REPORT_DIR)/case_bad_settings.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_bad_settings.txt
+
+# ----------------------------------------------------------------------------
+# Routed layout: pictures, checks, feed points
+# ----------------------------------------------------------------------------
+
+.PHONY: layout-image-routed congestion-image check-final power-sources signoff signoff-timing
+
+layout-image-routed: $(FINAL_DIR)/atc.def
+	@mkdir -p $(REPORT_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(REPORT_DIR)/atc_routed_full.png $(VIEWER) flow/layout_image.tcl > $(REPORT_DIR)/layout_image_routed.log 2>&1
+	convert $(REPORT_DIR)/atc_routed_full.png -resize 900x -colors 64 $(REPORT_DIR)/atc_routed.png
+
+congestion-image: $(PNR_DIR)/5_1_grt.odb
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/congestion_map.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PNR_DIR)/5_1_grt.def \
+	  $(PNR_DIR)/5_1_grt.guide 0.25 "M2 M3 M4 M5 M6 M7" $(REPORT_DIR)/atc_congestion.ppm | tee $(REPORT_DIR)/congestion.txt
+	convert $(REPORT_DIR)/atc_congestion.ppm $(REPORT_DIR)/atc_congestion.png
+
+check-final: $(FINAL_DIR)/atc.def
+	@mkdir -p $(REPORT_DIR)
+	DEF=$< $(VIEWER) flow/check_floorplan.tcl > $(REPORT_DIR)/check_final.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check' $(REPORT_DIR)/check_final.txt; exit $$status
+
+# The feed points for the drop analysis, to be pasted into the sign-off
+# configuration whenever the outline changes.
+power-sources: $(FINAL_DIR)/atc.def
+	DEF=$< OUT=$(FINAL_DIR)/power_sources.toml $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
+	@cat $(FINAL_DIR)/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/atc
+
+# Every stage to GDS, then the project's own checks and the whole sign-off;
+# each runs even when an earlier one fails, and any failure fails the target.
+signoff: $(FINAL_DIR)/atc.gds
+	@status=0; \
+	  $(MAKE) --no-print-directory check-final || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	  exit $$status
+
+signoff-timing: $(FINAL_DIR)/atc.gds
+	signoff run signoff/atc.toml -D atc=$(ATC_DIR) --only slack,electrical --out $(SIGNOFF_OUT)-timing

@@ -109,11 +109,23 @@ proc draw_piece {swire layer stacks x0 x1 y half} {
   return 0
 }
 
+# The SRAMs' supply stacks stand off the rails, so an M8 strap crossing a
+# macro would meet their M8 pads a few nanometres off its edge (spacing and
+# minimum step). The straps stop short of every macro; the M9 straps feed the
+# macros through their own stacks.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 set drawn 0
 foreach {net_name other_name rail_offset} {VSS VDD 0 VDD VSS 1} {
   set net      [$block findNet $net_name]
   set other    [$block findNet $other_name]
-  set keepouts [m8_keepouts $other]
+  set keepouts [concat [m8_keepouts $other] $macro_boxes]
   set stacks   [stacks_by_height $net]
   set swire    [odb::dbSWire_create $net ROUTED]
   set start [expr {$first_vss + [dbu $mesh_offset_m8] + $rail_offset * ([dbu [expr {$mesh_pitch_m8 / 2}]] + $row_step)}]
