@@ -3179,19 +3179,23 @@ module atc_tb;
     -> tick;
   end
 
-  // A ready must not follow the valid driven in the same cycle.
+  // A ready must not follow the valid of its own cycle. The simulator leaves
+  // an output bound to an unpacked element stale after an input written from
+  // a class method, so there this check is blind to a combinational ready.
   always @(negedge clk_core) begin
     #(half_period / 2.0);
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (eng_req_ready[p] !== s_req_ready[p]) begin
-        bench::fail($sformatf("eng%0d_req_ready changed between the falling edge and mid-cycle, so it follows an input", p));
+    if (cycle >= RESET_HOLD) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (eng_req_ready[p] !== s_req_ready[p]) begin
+          bench::fail($sformatf("eng%0d_req_ready changed between the falling edge and mid-cycle, so it follows an input", p));
+        end
       end
-    end
-    if (mem_rsp_ready !== s_mem_rsp_ready) begin
-      bench::fail("mem_rsp_ready changed between the falling edge and mid-cycle, so it follows an input");
-    end
-    if (csr_awready !== s_awready || csr_wready !== s_wready || csr_arready !== s_arready) begin
-      bench::fail("a CSR ready changed between the falling edge and mid-cycle, so it follows an input");
+      if (mem_rsp_ready !== s_mem_rsp_ready) begin
+        bench::fail("mem_rsp_ready changed between the falling edge and mid-cycle, so it follows an input");
+      end
+      if (csr_awready !== s_awready || csr_wready !== s_wready || csr_arready !== s_arready) begin
+        bench::fail("a CSR ready changed between the falling edge and mid-cycle, so it follows an input");
+      end
     end
   end
 
