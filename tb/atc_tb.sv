@@ -1659,7 +1659,11 @@ module atc_tb;
             fail($sformatf("csr_bvalid rose at edge %0d before the write to 0x%03h was complete", cycle + 1, waddr));
           end
           if (b_waiting && (!csr_bvalid || csr_bresp != b_held)) begin
-            fail($sformatf("write response to 0x%03h changed before it was taken", waddr));
+            fail($sformatf("write response to 0x%03h changed or was withdrawn at edge %0d before it was taken",
+                           waddr, cycle - 1));
+            b_done    = 1'b1;
+            b_waiting = 1'b0;
+            bresp     = 2'b11;
           end
           if (csr_bvalid && b_wait > 0) begin
             b_wait--;
@@ -1675,7 +1679,11 @@ module atc_tb;
             fail($sformatf("csr_rvalid rose at edge %0d before the read of 0x%03h was taken", cycle + 1, raddr));
           end
           if (r_waiting && (!csr_rvalid || csr_rresp != r_held || csr_rdata != r_held_data)) begin
-            fail($sformatf("read response of 0x%03h changed before it was taken", raddr));
+            fail($sformatf("read response of 0x%03h changed or was withdrawn at edge %0d before it was taken",
+                           raddr, cycle - 1));
+            r_done    = 1'b1;
+            r_waiting = 1'b0;
+            rresp     = 2'b11;
           end
           if (csr_rvalid && r_wait > 0) begin
             r_wait--;
