@@ -22,25 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_csr", "period_ns": 1.7778, "target_ns": 1.7778}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rst_csr_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "atc_tb",
-    "files": ["tb/atc_ref_pkg.sv", "tb/atc_tb.sv"],
+    "files": [
+      "rtl/atc_pkg.sv",
+      "tb/atc_ref_pkg.sv",
+      "tb/atc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=latency"]
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=faults",
+      "+test=coldstart",
+      "+test=fillrace",
+      "+test=shootdown",
+      "+test=reset",
+      "+test=csr",
+      "+test=backpressure",
+      "+test=passthrough"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/atc_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/atc_func.sdc"]},
-  "goal": {"figure": "sustained_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Flexible Virtual Segmentation for Large Memory Systems"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/atc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sustained_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Flexible Virtual Segmentation for Large Memory Systems"
+    ]
+  }
 }
