@@ -162,6 +162,7 @@ var
   sweep_done    : boolean;
   parity_left   : boolean;
   draining      : boolean;
+  idle_toggle   : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -328,6 +329,7 @@ begin
   sweep_done := false;
   parity_left := true;
   draining := false;
+  idle_toggle := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -708,8 +710,8 @@ invariant "no stale translation cached after the shootdown completes"
        endforall);
 
 -- Deadlock: the ports may stop at any point, and from then on every path
--- must end with all lookups answered. A state with no rule enabled is an
--- error, so the drained state keeps one rule enabled.
+-- must end with all lookups answered. A state whose every step leads back to
+-- itself is an error, so the drained state alternates between two states.
 rule "ports stop"
   !draining
 ==>
@@ -724,5 +726,6 @@ rule "all lookups answered"
     endforall endforall
 ==>
 begin
+  idle_toggle := !idle_toggle;
 end;
 
