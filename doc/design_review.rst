@@ -1,0 +1,104 @@
+===========================================
+ATC design review
+===========================================
+
+The plan of the ATC was reviewed before design work by readers who had no part
+in it and were given only the requirements and the plan. Each reader worked
+concrete cases through the plan and reported only faults shown with a failing
+case. The plan was corrected for every finding before the RTL was written, and
+later changes to the architecture were reviewed in the same way.
+
+1 Review of the plan
+====================
+
+The findings of the first review are listed below with the fix taken and the
+test or run that covers each. Bench runs are named by their ``+test`` argument,
+and ``make model`` and ``make perf`` run the protocol models and the
+performance model.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+DR-1   In-order pipelines feed ports that take     Serious   Each response port takes one result from    Performance model, several results for one
+       one result a cycle, so 4 pipelines sustain            every pipeline in the same cycle            port in a cycle (up to 4, on 15% of
+       2.62 lookups a cycle (3.0 needed) and 2                                                           port-cycles with 4 pipelines); workload
+       sustain 1.75 (1.8 needed)                                                                         run
+DR-2   Engine 0 holds its response ready low,      Serious   Response credits: a lookup is accepted      backpressure run; performance model,
+       every pipeline soon holds a port-0 result,            only with a response slot reserved for it   engine 0 not ready (engines 1 to 3 keep 15
+       and the hits of engine 1 wait without                                                             cycles)
+       bound
+DR-3   A lookup matches way 2, a fill of another   Serious   Tag reads held from F0 to F2, tag word and  fillrace run; make model (DR3_HOLD,
+       key rewrites way 2 before the lookup's                descriptor written in one cycle, and at F2  DR3_STALE_HIT, DR3_FILL_ORDER); model
+       descriptor read, and the lookup returns               every hit on the written way that has not   cases 1 to 3
+       that key's translation with OK status                 read its descriptor becomes a miss,
+                                                             because a hit can wait for its pool grant
+DR-4   A parity invalidation of way 0 writes back  Serious   Valid bits in flops; only fills write tag   make model (DR4_TAG_REREAD); fillrace run
+       a word read before a fill of way 1, so the            words, one at a time per bank, each from    (two fills into one tag word); model cases
+       tag of KB points at the descriptor of KC              its own re-read                             4 and 5, whose parity error must be forced
+                                                                                                         into a descriptor macro: pending
+DR-5   From reset or after a shootdown, misses on  Serious   Eight walks with separate parked entries;   coldstart run; make model (DR5_FILL_PATH);
+       four ports fill the miss queue, each bank             a fill path with its own re-read and        model cases 6 and 7
+       holds a miss after its tag read, fills                priority at the macros; a walk freed only
+       need that stage, and no walk frees                    when its fill has been taken
+DR-6   A lookup of C queued behind a bank          Serious   Every walk of C active before completion    shootdown run; make model
+       conflict misses after the walks were                  fills neither the bank nor the root-        (DR6_FORCED_MISS, DR6_NO_FILL,
+       marked and fills after the sweep, or a                pointer cache; lookups of C miss until      DR6_NO_FILL_NEW, DR6_ROOT_CLEAR,
+       context-table read issued before the                  completion; the root pointer of C is        DR6_SWEEP_ORDER); model cases 8 to 12
+       command fills the root-pointer cache after            cleared; the sweep follows fills already
+       its invalidation                                      sent
+DR-7   After an odd number of commands a CSR       Serious   Each side loads its copy of the other       reset run; csr run
+       reset clears the request toggle and the               side's toggle during its own reset; the
+       core runs a phantom command; a core reset             core answers by copying the request
+       loses a command in flight                             toggle; a lost command gets SLVERR; an
+                                                             answer with nothing outstanding is dropped
+DR-8   The pass-through stages sat in the core     Serious   The two stages have no reset                passthrough run
+       reset tree and lost the words sent during
+       and just after a core reset
+DR-9   With contexts over all 4,096 the root-      Serious   The specification defines the measured      Performance model, contexts over all 4,096
+       pointer cache hits 12.5%, a walk averages             workload (256 live contexts, at most two    (root hit rate 0.13); workload run, which
+       153 cycles, and 8 walks cap the rate near             per root-pointer set, warmed); the bench    prints the root-pointer hit rate
+       2.6                                                   prints the root-pointer hit rate
+DR-10  Request queues, response buffers and the    Serious   Budget per unit; target 3.0 with 3 or 4     Sizing run: 85,304 cells with 2 pipelines
+       pool put the block near 59,000 cells with             pipelines and 1.8 with 2; 3 pipelines only  at 1.976 lookups a cycle, 92,618 with 3 at
+       4 pipelines, and 3.0 with 3 pipelines                 if the performance model shows 3.0          2.866, 105,540 with 4 at 3.054;
+       needs every pipeline busy every cycle                                                             NUM_DIST_PIPES is 2. Every count is far
+                                                                                                         above the 50,000 of the estimate.
+DR-11  A 24-bit limit cannot describe a segment    Minor     Limit of 25 bits                            Reference-model self-check at the full
+       of 2^24 blocks                                                                                    offset (latency run); faults run, limit
+                                                                                                         edges
+DR-12  The reciprocal's rounding is unstated and   Minor     Reciprocal rounded up; q and r corrected    Reference-model self-check over all counts
+       only r is corrected, so a rounded-down                together                                    at the block-index edges (latency run);
+       reciprocal gives q one low for multiples                                                          faults run with a rounded-down reciprocal
+       of the count                                                                                      stored
+DR-13  The pass-through registers are placed both  Minor     The stages sit at the west and east pins    First placement of the full block, section
+       mid-die and at the pins                                                                           3.3 (295.9 ps of slack)
+DR-14  The macros have 1,836 inputs, not 3,500,    Minor     Carry-save split of the multiply, with      First placement of the full block,
+       and the 24x25 multiply with its final add             stage 15 allowed                            sections 1 and 3.1 (pipelines at 11 ps or
+       is near 800 ps at the slow corner                                                                 more of slack)
+=====  ==========================================  ========  ==========================================  ==========================================
+
+2 Review of later changes
+=========================
+
+The changes made to the plan after the first review (no replay through the bank,
+the walk-freeing rule, the CSR command path and the clock ports) were reviewed
+in the same way. Their findings are listed below.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+R2-1   A queued miss replayed through its bank     Serious   No miss is replayed through a bank. A miss  make model (DR5_NO_REPLAY); coldstart run;
+       waits for the compare stage, which holds a            whose key was filled after its tag read     model case 13
+       miss waiting for the full miss queue, so              parks on the lingering walk or walks again
+       neither moves
+R2-2   A walk freed when the bank takes its fill   Serious   A walk is freed only when its fill has      make model (DR5_WALK_FREE); faults run,
+       still has lookups parked on it, which are             been taken, no entry is parked on it and    misses of one key sharing a walk; model
+       never answered                                        16 cycles have passed since it ended        case 14
+R2-3   A CSR reset alone after an odd number of    Serious   The request toggle and the held command     reset run (odd and even command counts,
+       commands issues a phantom command                     survive a CSR reset alone and are cleared   the last a shootdown)
+                                                             only when both domains are in reset
+R2-4   No skew is allowed between the clk_core     Serious   The integration notes bound the skew of     Integration notes, section 1; the
+       and clk_csr ports, so any skew at the chip            clk_csr against clk_core (30 ps early and   functional constraints (55 ps setup and 38
+       breaks the one-period paths between the               late), and the constraints add it to the    ps hold uncertainty between the two
+       two clocks                                            uncertainty of every crossing path          clocks); chip timing
+=====  ==========================================  ========  ==========================================  ==========================================
