@@ -53,16 +53,17 @@ module atc_walker
   localparam int AGE_BITS = NE * (NE - 1) / 2;
 
   typedef enum logic [3:0] {
-    WS_FREE     = 4'd0,
-    WS_ROOT_REQ = 4'd1,
-    WS_ROOT_RD  = 4'd2,
-    WS_CTX_REQ  = 4'd3,
-    WS_CTX_WAIT = 4'd4,
-    WS_L1_REQ   = 4'd5,
-    WS_L1_WAIT  = 4'd6,
-    WS_L2_REQ   = 4'd7,
-    WS_L2_WAIT  = 4'd8,
-    WS_DONE     = 4'd9
+    WS_FREE      = 4'd0,
+    WS_ROOT_REQ  = 4'd1,
+    WS_ROOT_RD   = 4'd2,
+    WS_CTX_REQ   = 4'd3,
+    WS_CTX_WAIT  = 4'd4,
+    WS_L1_REQ    = 4'd5,
+    WS_L1_WAIT   = 4'd6,
+    WS_L2_REQ    = 4'd7,
+    WS_L2_WAIT   = 4'd8,
+    WS_DONE      = 4'd9,
+    WS_ROOT_WAIT = 4'd10
   } walk_state_e;
 
   typedef enum logic [1:0] {
@@ -121,6 +122,7 @@ module atc_walker
   logic [27:0]           walk_seg_q    [NW];
   logic [2:0]            walk_status_q [NW];
   logic [127:0]          walk_data_q   [NW];
+  logic [WALK_W-1:0]     walk_wait_q   [NW];
 
   // miss entries
   entry_state_e          entry_state_q  [NE];
@@ -160,6 +162,8 @@ module atc_walker
   logic [30:0]           op_l1_q;
   logic                  rd_valid_q;
   logic [WALK_W-1:0]     rd_walk_q;
+  logic                  rd_wait_q;
+  logic [WALK_W-1:0]     rd_wait_walk_q;
   logic [11:0]           rd_ctx_q;
   logic [1:0]            rd_set_valid_q;
 
@@ -414,22 +418,17 @@ module atc_walker
   // Memory-read response
   // ==========================================================================
 
-  logic rsp_take;
-  logic rsp_clk;
-
-  assign rsp_take = mem_rsp_valid && mem_rsp_ready;
-
-  atc_clock_gate u_gate_rsp (
-    .clk         (clk),
-    .enable      (rsp_take),
-    .test_enable (test_enable),
-    .gated_clk   (rsp_clk)
-  );
-
-  always_ff @(posedge rsp_clk) begin
-    rsp_id_q   <= mem_rsp_id;
-    rsp_err_q  <= mem_rsp_err;
-    rsp_data_q <= mem_rsp_data;
+  // The memory-port inputs are read only inside register processes, and the
+  // response is loaded through a plain enable rather than a clock gate. The
+  // simulator does not re-evaluate combinational logic on inputs that the
+  // testbench writes from class methods, so a wire or gate enable built from
+  // them acts a cycle late.
+  always_ff @(posedge clk) begin
+    if (mem_rsp_valid && mem_rsp_ready) begin
+      rsp_id_q   <= mem_rsp_id;
+      rsp_err_q  <= mem_rsp_err;
+      rsp_data_q <= mem_rsp_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -438,7 +437,7 @@ module atc_walker
       rsp_valid_q   <= 1'b0;
     end else begin
       mem_rsp_ready <= 1'b1;
-      rsp_valid_q   <= rsp_take;
+      rsp_valid_q   <= mem_rsp_valid && mem_rsp_ready;
     end
   end
 
@@ -478,7 +477,8 @@ module atc_walker
     end else begin
       if (!desc_parity_ok(rsp_data_q)) begin
         rsp_status = ST_PARITY;
-      end else if (!desc_valid(rsp_data_q)) begin
+      end else if (!desc_valid(rsp_data_q) || (desc_size(rsp_data_q) > 5'd24) ||
+                   (desc_count(rsp_data_q) == 13'd0) || (desc_count(rsp_data_q) > 13'd4096)) begin
         rsp_status = ST_DESC;
       end
     end
@@ -617,6 +617,7 @@ module atc_walker
   logic [1:0]            rd_way_hit;
   logic                  rd_gate;
   logic                  rd_hit;
+  logic                  rd_wait;
   logic                  rd_miss;
   logic [30:0]           rd_l1;
 
@@ -627,8 +628,36 @@ module atc_walker
     end
     rd_gate = sd_active && (rd_ctx_q == sd_ctx);
     rd_hit  = rd_valid_q && (|rd_way_hit) && !rd_gate;
-    rd_miss = rd_valid_q && !rd_hit;
+    rd_wait = rd_valid_q && !rd_hit && !rd_gate && rd_wait_q;
+    rd_miss = rd_valid_q && !rd_hit && !rd_wait;
     rd_l1   = rd_way_hit[0] ? root_rdata[0][30:0] : root_rdata[1][30:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Context reads in flight
+  // --------------------------------------------------------------------------
+
+  // A walk must not read a context entry that another walk is reading with a
+  // root fill still to come: the second fill would take the other way of the
+  // set and evict the context held there. The walk waits for the other one
+  // and then reads the root cache again. A miss in the read stage, one read
+  // ahead, counts as such a reader already.
+  logic [NW-1:0]         ctx_fetch;
+  logic [NW-1:0]         op_fetch_match;
+  logic                  op_after_miss;
+
+  always_comb begin
+    for (int w = 0; w < NW; w++) begin
+      ctx_fetch[w]      = ((walk_state_q[w] == WS_CTX_REQ) || (walk_state_q[w] == WS_CTX_WAIT)) &&
+                          !walk_nofill_q[w];
+      op_fetch_match[w] = ctx_fetch[w] && (walk_ctx_q[w] == op_ctx_q);
+    end
+    op_after_miss = rd_miss && !rd_gate && (rd_ctx_q == op_ctx_q);
+  end
+
+  always_ff @(posedge clk) begin
+    rd_wait_q      <= op_after_miss || (|op_fetch_match);
+    rd_wait_walk_q <= op_after_miss ? rd_walk_q : walk_index(lowest_walk(op_fetch_match));
   end
 
   // --------------------------------------------------------------------------
@@ -689,7 +718,7 @@ module atc_walker
 
   logic [NW-1:0]         mem_want;
   logic [NW-1:0]         mem_grant;
-  logic                  mem_load;
+  logic                  mem_any;
   logic [WALK_W-1:0]     mem_walk;
   walk_state_e           mem_walk_state;
   logic [10:0]           mem_ctx_high;
@@ -704,7 +733,7 @@ module atc_walker
                     (walk_state_q[w] == WS_L2_REQ);
     end
     mem_grant      = rr_walk(mem_want, mem_ptr_q);
-    mem_load       = (|mem_want) && (!mem_req_valid || mem_req_ready);
+    mem_any        = |mem_want;
     mem_walk       = walk_index(mem_grant);
     mem_walk_state = walk_state_q[mem_walk];
     mem_ctx_high   = walk_ctx_q[mem_walk][11:1];
@@ -720,18 +749,13 @@ module atc_walker
     endcase
   end
 
-  logic mem_req_clk;
-
-  atc_clock_gate u_gate_mem_req (
-    .clk         (clk),
-    .enable      (mem_load),
-    .test_enable (test_enable),
-    .gated_clk   (mem_req_clk)
-  );
-
-  always_ff @(posedge mem_req_clk) begin
-    mem_req_addr <= mem_addr;
-    mem_req_id   <= mem_walk;
+  // Loaded when empty or taken at this edge. As with the response, the port's
+  // ready is used only inside the register processes, never through a wire.
+  always_ff @(posedge clk) begin
+    if (mem_any && (!mem_req_valid || mem_req_ready)) begin
+      mem_req_addr <= mem_addr;
+      mem_req_id   <= mem_walk;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -739,7 +763,7 @@ module atc_walker
       mem_req_valid <= 1'b0;
       mem_ptr_q     <= '0;
     end else begin
-      if (mem_load) begin
+      if (mem_any && (!mem_req_valid || mem_req_ready)) begin
         mem_req_valid <= 1'b1;
         mem_ptr_q     <= mem_walk + WALK_W'(1);
       end else if (mem_req_ready) begin
@@ -935,21 +959,32 @@ module atc_walker
           end
           WS_ROOT_RD: begin
             if (rd_valid_q && (rd_walk_q == WALK_W'(w))) begin
-              walk_state_q[w] <= rd_hit ? WS_L1_REQ : WS_CTX_REQ;
+              if (rd_hit) begin
+                walk_state_q[w] <= WS_L1_REQ;
+              end else if (rd_wait) begin
+                walk_state_q[w] <= WS_ROOT_WAIT;
+              end else begin
+                walk_state_q[w] <= WS_CTX_REQ;
+              end
+            end
+          end
+          WS_ROOT_WAIT: begin
+            if (!ctx_fetch[walk_wait_q[w]]) begin
+              walk_state_q[w] <= WS_ROOT_REQ;
             end
           end
           WS_CTX_REQ: begin
-            if (mem_load && mem_grant[w]) begin
+            if (mem_grant[w] && (!mem_req_valid || mem_req_ready)) begin
               walk_state_q[w] <= WS_CTX_WAIT;
             end
           end
           WS_L1_REQ: begin
-            if (mem_load && mem_grant[w]) begin
+            if (mem_grant[w] && (!mem_req_valid || mem_req_ready)) begin
               walk_state_q[w] <= WS_L1_WAIT;
             end
           end
           WS_L2_REQ: begin
-            if (mem_load && mem_grant[w]) begin
+            if (mem_grant[w] && (!mem_req_valid || mem_req_ready)) begin
               walk_state_q[w] <= WS_L2_WAIT;
             end
           end
@@ -1040,10 +1075,20 @@ module atc_walker
       data_q[30:0]   <= root_step ? rd_l1 : rsp_wdata[30:0];
     end
 
+    // walk whose context read this one waits for
+    logic [WALK_W-1:0] wait_q;
+
+    always_ff @(posedge clk) begin
+      if (rd_wait && (rd_walk_q == WALK_W'(w))) begin
+        wait_q <= rd_wait_walk_q;
+      end
+    end
+
     assign walk_ctx_q[w]    = ctx_q;
     assign walk_seg_q[w]    = seg_q;
     assign walk_status_q[w] = status_q;
     assign walk_data_q[w]   = data_q;
+    assign walk_wait_q[w]   = wait_q;
   end
 
   // ==========================================================================
@@ -1183,6 +1228,18 @@ module atc_walker
 
   // at most one miss is taken in a cycle
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(miss_grant));
+
+  // a memory read is held with its address and id until taken
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (mem_req_valid && !mem_req_ready) |=> (mem_req_valid && $stable(mem_req_addr) && $stable(mem_req_id)));
+
+  // at most one walk reads a context entry for a root fill
+  for (genvar i = 0; i < NW; i++) begin : g_fetch_once
+    for (genvar j = i + 1; j < NW; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       !(ctx_fetch[i] && ctx_fetch[j] && (walk_ctx_q[i] == walk_ctx_q[j])));
+    end
+  end
 
   // a walk is never freed while a lookup is parked on it
   assert property (@(posedge clk) disable iff (!rst_n)
