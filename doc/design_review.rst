@@ -13,8 +13,8 @@ later changes to the architecture were reviewed in the same way.
 
 The findings of the first review are listed below with the fix taken and the
 test or run that covers each. Bench runs are named by their ``+test`` argument,
-and ``make model`` and ``make perf`` run the protocol models and the
-performance model.
+``make model`` runs the protocol models and the performance model is run by
+``make perf``. The model cases are those of ``tests/cases/model_cases.rst``.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 Case   Failing case                                Severity  Fix                                         Covered by
@@ -41,9 +41,9 @@ DR-5   From reset or after a shootdown, misses on  Serious   Eight walks with se
        holds a miss after its tag read, fills                priority at the macros; a walk freed only
        need that stage, and no walk frees                    when its fill has been taken
 DR-6   A lookup of C queued behind a bank          Serious   Every walk of C active before completion    shootdown run; make model
-       conflict misses after the walks were                  fills neither the bank nor the root-        (DR6_FORCED_MISS, DR6_NO_FILL,
-       marked and fills after the sweep, or a                pointer cache; lookups of C miss until      DR6_NO_FILL_NEW, DR6_ROOT_CLEAR,
-       context-table read issued before the                  completion; the root pointer of C is        DR6_SWEEP_ORDER); model cases 8 to 12
+       conflict misses after the walks were                  fills neither the bank nor the              (DR6_FORCED_MISS, DR6_NO_FILL,
+       marked and fills after the sweep, or a                root-pointer cache; lookups of C miss       DR6_ROOT_CLEAR, DR6_SWEEP_ORDER); model
+       context-table read issued before the                  until completion; the root pointer of C is  cases 8 to 11
        command fills the root-pointer cache after            cleared; the sweep follows fills already
        its invalidation                                      sent
 DR-7   After an odd number of commands a CSR       Serious   Each side loads its copy of the other       reset run; csr run
@@ -54,10 +54,10 @@ DR-7   After an odd number of commands a CSR       Serious   Each side loads its
 DR-8   The pass-through stages sat in the core     Serious   The two stages have no reset                passthrough run
        reset tree and lost the words sent during
        and just after a core reset
-DR-9   With contexts over all 4,096 the root-      Serious   The specification defines the measured      Performance model, contexts over all 4,096
-       pointer cache hits 12.5%, a walk averages             workload (256 live contexts, at most two    (root hit rate 0.13); workload run, which
-       153 cycles, and 8 walks cap the rate near             per root-pointer set, warmed); the bench    prints the root-pointer hit rate
-       2.6                                                   prints the root-pointer hit rate
+DR-9   With contexts over all 4,096 the            Serious   The specification defines the measured      Performance model, contexts over all 4,096
+       root-pointer cache hits 12.5%, a walk                 workload (256 live contexts, at most two    (root hit rate 0.13, 2.91 lookups a cycle
+       averages 153 cycles, and 8 walks cap the              per root-pointer set, warmed); the bench    with 4 pipelines); workload run, which
+       rate near 2.6                                         prints the root-pointer hit rate            prints the root-pointer hit rate
 DR-10  Request queues, response buffers and the    Serious   Budget per unit; target 3.0 with 3 or 4     Sizing run: 85,304 cells with 2 pipelines
        pool put the block near 59,000 cells with             pipelines and 1.8 with 2; 3 pipelines only  at 1.976 lookups a cycle, 92,618 with 3 at
        4 pipelines, and 3.0 with 3 pipelines                 if the performance model shows 3.0          2.866, 105,540 with 4 at 3.054;
@@ -88,12 +88,12 @@ in the same way. Their findings are listed below.
 Case   Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ==========================================
 R2-1   A queued miss replayed through its bank     Serious   No miss is replayed through a bank. A miss  make model (DR5_NO_REPLAY); coldstart run;
-       waits for the compare stage, which holds a            whose key was filled after its tag read     model case 13
+       waits for the compare stage, which holds a            whose key was filled after its tag read     model case 12
        miss waiting for the full miss queue, so              parks on the lingering walk or walks again
        neither moves
 R2-2   A walk freed when the bank takes its fill   Serious   A walk is freed only when its fill has      make model (DR5_WALK_FREE); faults run,
        still has lookups parked on it, which are             been taken, no entry is parked on it and    misses of one key sharing a walk; model
-       never answered                                        16 cycles have passed since it ended        case 14
+       never answered                                        16 cycles have passed since it ended        case 13
 R2-3   A CSR reset alone after an odd number of    Serious   The request toggle and the held command     reset run (odd and even command counts,
        commands issues a phantom command                     survive a CSR reset alone and are cleared   the last a shootdown)
                                                              only when both domains are in reset

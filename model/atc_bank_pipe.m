@@ -43,9 +43,8 @@ type
 
   tag_word_t : array [way_t] of tag_t;
 
-  -- age: accepted before the shootdown command, after it, or after both the
-  -- command and the change of the table
-  age_t : enum { A_OLD, A_NEW, A_FRESH };
+  -- age: accepted before or after the shootdown command
+  age_t : enum { A_OLD, A_NEW };
 
   lookup_t : record
     key : key_t;
@@ -283,7 +282,7 @@ begin
   if d.key != l.key then
     error "data returned for another key";
   endif;
-  if l.age = A_FRESH & is_sd_key(l.key) & d.version = 0 then
+  if l.age = A_NEW & is_sd_key(l.key) & d.version = 0 then
     error "stale translation for a lookup accepted after the shootdown command";
   endif;
 end;
@@ -647,8 +646,6 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
       input.lookup.key := arrive;
       if phase = P_BEFORE then
         input.lookup.age := A_OLD;
-      elsif table_version = 1 & is_sd_key(arrive) then
-        input.lookup.age := A_FRESH;
       else
         input.lookup.age := A_NEW;
       endif;
@@ -714,10 +711,14 @@ begin
   walk.fill_due := !walk.no_fill;
 end;
 
+-- Software changes the tables of the context before the command. Here the
+-- change is made in the same step, so that every earlier read saw the old
+-- tables.
 rule "shootdown command"
   phase = P_BEFORE & !draining
 ==>
 begin
+  table_version := 1;
   phase := P_ACTIVE;
   sd_active := true;
   sweep := SW_WAIT;
@@ -728,16 +729,8 @@ begin
   endif;
 end;
 
--- The table changes once, between the command and completion.
-rule "table changed"
-  phase = P_ACTIVE & table_version = 0 & !draining
-==>
-begin
-  table_version := 1;
-end;
-
 rule "shootdown complete"
-  phase = P_ACTIVE & sweep = SW_DONE & table_version = 1 & !old_outstanding()
+  phase = P_ACTIVE & sweep = SW_DONE & !old_outstanding()
 ==>
 begin
   phase := P_DONE;

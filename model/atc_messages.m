@@ -26,7 +26,6 @@ const
   DR5_WALK_FREE   : true;
   DR6_FORCED_MISS : true;
   DR6_NO_FILL     : true;
-  DR6_NO_FILL_NEW : true;
   DR6_ROOT_CLEAR  : true;
   DR6_SWEEP_ORDER : true;
 
@@ -56,10 +55,9 @@ type
 
   slot_state_t : enum { S_FREE, S_QUEUED, S_COMPARE, S_MISS_QUEUE, S_WALKER };
 
-  -- age: accepted before the shootdown command, after it, or after both the
-  -- command and the change of the table
+  -- age: accepted before or after the shootdown command
   -- filled: its key was filled after its tag read (replay variant only)
-  age_t : enum { A_OLD, A_NEW, A_FRESH };
+  age_t : enum { A_OLD, A_NEW };
 
   slot_rec_t : record
     state  : slot_state_t;
@@ -236,7 +234,7 @@ begin
     if d.key != l.key then
       error "lookup returned another key's descriptor";
     endif;
-    if l.age = A_FRESH & is_sd_key(l.key) & d.version = 0 then
+    if l.age = A_NEW & is_sd_key(l.key) & d.version = 0 then
       error "stale translation for a lookup accepted after the shootdown command";
     endif;
     undefine l;
@@ -347,8 +345,6 @@ ruleset p : port_t; s : slot_t; k : key_t do
     slots[p][s].key := k;
     if phase = P_BEFORE then
       slots[p][s].age := A_OLD;
-    elsif table_version = 1 & is_sd_key(k) then
-      slots[p][s].age := A_FRESH;
     else
       slots[p][s].age := A_NEW;
     endif;
@@ -520,7 +516,7 @@ ruleset e : entry_t; w : walk_t do
   begin
     k := slots[entries[e].ref.port][entries[e].ref.slot].key;
     walks[w].key := k;
-    walks[w].no_fill := DR6_NO_FILL_NEW & sd_active & is_sd_key(k);
+    walks[w].no_fill := sd_active & is_sd_key(k);
     walks[w].fill := FILL_NONE;
     walks[w].state := W_TREE;
     walks[w].version := 0;
@@ -624,19 +620,14 @@ end;
 -- Shootdown
 -- ----------------------------------------------------------------------------
 
--- The table changes once, between the command and completion. A change
--- before the command gives no case that this one does not.
-rule "table changed"
-  table_version = 0 & phase = P_ACTIVE & !draining
-==>
-begin
-  table_version := 1;
-end;
-
+-- Software changes the tables of the context before the command. Here the
+-- change is made in the same step, so that every earlier read saw the old
+-- tables.
 rule "shootdown command"
   phase = P_BEFORE & !draining
 ==>
 begin
+  table_version := 1;
   phase := P_ACTIVE;
   sd_active := true;
   parity_left := false;
@@ -673,7 +664,7 @@ begin
 end;
 
 rule "shootdown complete"
-  phase = P_ACTIVE & sweep_done & table_version = 1
+  phase = P_ACTIVE & sweep_done
   & forall p : port_t do forall s : slot_t do
       slots[p][s].state = S_FREE | slots[p][s].age != A_OLD
     endforall endforall
