@@ -16,6 +16,13 @@ rule=${3:-}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 
+for tool in rumur cc timeout; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "run_model.sh: $tool not found (the verifier generator is the Debian package rumur)"
+    exit 1
+  fi
+done
+
 name=$(basename "$model" .m)
 if [ -n "$rule" ]; then
   run=${name}_no_${rule}
