@@ -432,8 +432,9 @@ begin
 end;
 
 -- tag word, valid bit and descriptor written together (F2)
--- The other half of the word is written from the re-read, and no other
--- writer can change it in between, so only the chosen half is modelled.
+-- The other half of the word is written from the re-read, and with
+-- DR4_TAG_REREAD no other writer can change it in between, so only the
+-- chosen half is modelled.
 rule "fill write"
   fill.state = F_WRITE
 ==>
@@ -495,7 +496,7 @@ ruleset e : entry_t do
   end;
 end;
 
--- the replay takes the tag-read stage ahead of queued lookups
+-- the replay competes with queued lookups for the tag-read stage
 rule "miss replayed through the bank"
   !DR5_NO_REPLAY & miss_queue.busy
   & slots[miss_queue.ref.port][miss_queue.ref.slot].filled
