@@ -57,7 +57,6 @@ module atc_rsp_port
   logic [NUM_SLOTS-1:0] slot_ready;
   logic [NUM_SLOTS-1:0] slot_alloc;
   logic [NUM_SLOTS-1:0] slot_write;
-  logic [NUM_SLOTS-1:0] slot_take;
   logic [7:0]           slot_tag    [NUM_SLOTS];
   logic                 slot_epoch  [NUM_SLOTS];
   result_t              slot_result [NUM_SLOTS];
@@ -126,7 +125,6 @@ module atc_rsp_port
   logic [NUM_SLOTS-1:0] upper_ready;
   logic [NUM_SLOTS-1:0] pick;
   logic                 any_ready;
-  logic                 egress_load;
   egress_t              egress_next;
   egress_t              egress;
   logic                 egress_epoch;
@@ -169,24 +167,25 @@ module atc_rsp_port
     end
   end
 
-  // The engine's ready reaches only this load enable, the slot release and the
-  // pointer, to keep the pin to register path short.
-  assign egress_load = any_ready && (!eng_rsp_valid || eng_rsp_ready);
-  assign slot_take   = pick & {NUM_SLOTS{egress_load}};
-
   // --------------------------------------------------------------------------
   // Egress register
   // --------------------------------------------------------------------------
 
+  // The engine's ready is read only inside the register processes, where it
+  // chooses between hold and load. A simulator can leave a net computed from
+  // an input stale when the testbench writes that input from a class method,
+  // and the held response was then returned twice.
   atc_clock_gate u_egress_gate (
     .clk         (clk),
-    .enable      (egress_load),
+    .enable      (any_ready),
     .test_enable (test_enable),
     .gated_clk   (egress_clock)
   );
 
   always_ff @(posedge egress_clock) begin
-    egress <= egress_next;
+    if (!eng_rsp_valid || eng_rsp_ready) begin
+      egress <= egress_next;
+    end
   end
 
   assign egress_epoch   = egress.epoch;
@@ -226,6 +225,13 @@ module atc_rsp_port
     end
   end
 
+  logic [NUM_SLOTS-1:0] busy_kept;
+  logic [NUM_SLOTS-1:0] ready_kept;
+
+  assign busy_kept  = slot_busy | slot_alloc;
+  assign ready_kept = slot_ready | (slot_write & slot_busy);
+
+  // egress free or handshaking: the picked slot moves to the egress register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy     <= '0;
@@ -233,16 +239,26 @@ module atc_rsp_port
       upper_mask    <= '1;
       eng_rsp_valid <= 1'b0;
       release_valid <= 1'b0;
-      free_slot     <= '0;
-    end else begin
-      slot_busy     <= (slot_busy | slot_alloc) & ~slot_take;
-      slot_ready    <= (slot_ready | (slot_write & slot_busy)) & ~slot_take;
-      eng_rsp_valid <= any_ready || (eng_rsp_valid && !eng_rsp_ready);
-      release_valid <= egress_load;
-      free_slot     <= alloc_valid ? free_second : free_first;
-      if (egress_load) begin
+    end else if (!eng_rsp_valid || eng_rsp_ready) begin
+      slot_busy     <= busy_kept & ~pick;
+      slot_ready    <= ready_kept & ~pick;
+      eng_rsp_valid <= any_ready;
+      release_valid <= any_ready;
+      if (any_ready) begin
         upper_mask <= upper_mask_next;
       end
+    end else begin
+      slot_busy     <= busy_kept;
+      slot_ready    <= ready_kept;
+      release_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slot <= '0;
+    end else begin
+      free_slot <= alloc_valid ? free_second : free_first;
     end
   end
 
@@ -281,14 +297,30 @@ module atc_rsp_port
   // Assertions
   // --------------------------------------------------------------------------
 
-  alloc_to_free_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  alloc_to_free_slot : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     alloc_valid |-> !slot_busy[alloc_slot]);
 
-  result_to_waiting_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  result_to_waiting_slot : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     (slot_write & ~(slot_busy & ~slot_ready)) == '0);
 
+  response_held : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    (eng_rsp_valid && !eng_rsp_ready) |=> (eng_rsp_valid && $stable(egress)));
+
+  handshake_moves_slot : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    (eng_rsp_valid && eng_rsp_ready && any_ready) |=> release_valid);
+
   for (genvar p = 0; p < NUM_DIST_PIPES; p++) begin : g_check
-    result_for_this_port : assert property (@(posedge clk) disable iff (!rst_n)
+    result_for_this_port : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
       res_valid[p] |-> (res[p].port == 2'(PORT_ID)));
   end
 
