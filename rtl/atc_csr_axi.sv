@@ -46,21 +46,16 @@ module atc_csr_axi
   logic        w_full;
   logic        ar_full;
   logic        in_flight;
-  logic        aw_full_next;
-  logic        w_full_next;
-  logic        ar_full_next;
+  logic        aw_kept;
+  logic        w_kept;
+  logic        ar_kept;
   logic        in_flight_next;
-  logic        bvalid_next;
-  logic        rvalid_next;
 
   logic [11:2] aw_addr;
   logic [11:2] ar_addr;
   logic [31:0] w_data;
   logic [3:0]  w_strb;
 
-  logic        aw_take;
-  logic        w_take;
-  logic        ar_take;
   logic        write_ready;
   logic        read_ready;
   logic        issue_write;
@@ -69,11 +64,7 @@ module atc_csr_axi
   logic        answer;
   logic        settled;
   logic        both_reset;
-  logic        port_open;
-
-  assign aw_take = csr_awvalid && csr_awready;
-  assign w_take  = csr_wvalid && csr_wready;
-  assign ar_take = csr_arvalid && csr_arready;
+  logic        port_idle;
 
   assign settled    = (cmd_req == ack);
   assign both_reset = !rst_n && core_rst_active;
@@ -91,18 +82,25 @@ module atc_csr_axi
   // an answer counts only for a command of this side's own transaction
   assign answer = in_flight && settled;
 
-  always_comb begin
-    aw_full_next   = (aw_full || aw_take) && !issue_write;
-    w_full_next    = (w_full || w_take) && !issue_write;
-    ar_full_next   = (ar_full || ar_take) && !issue_read;
-    in_flight_next = (in_flight && !answer) || issue;
-    bvalid_next    = (csr_bvalid && !csr_bready) || (answer && cmd_write);
-    rvalid_next    = (csr_rvalid && !csr_rready) || (answer && !cmd_write);
-  end
+  assign aw_kept        = aw_full && !issue_write;
+  assign w_kept         = w_full && !issue_write;
+  assign ar_kept        = ar_full && !issue_read;
+  assign in_flight_next = (in_flight && !answer) || issue;
 
   // Readys stay low after a CSR reset alone until the core has answered the
   // command it still holds, because that answer belongs to no transaction.
-  assign port_open = rst_n && !core_rst_active && settled && !in_flight_next && !bvalid_next && !rvalid_next;
+  assign port_idle = rst_n && !core_rst_active && settled && !in_flight_next && !answer;
+
+  // The AXI inputs are read only inside the register processes, through these
+  // let terms, which are expanded where they are used. A simulator can leave a
+  // net computed from an input stale when the testbench writes that input from
+  // a class method, and a response was then withdrawn before its handshake.
+  let aw_held   = aw_kept || (csr_awvalid && csr_awready);
+  let w_held    = w_kept || (csr_wvalid && csr_wready);
+  let ar_held   = ar_kept || (csr_arvalid && csr_arready);
+  let b_waiting = csr_bvalid && !csr_bready;
+  let r_waiting = csr_rvalid && !csr_rready;
+  let port_open = port_idle && !b_waiting && !r_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,15 +114,15 @@ module atc_csr_axi
       csr_wready  <= 1'b0;
       csr_arready <= 1'b0;
     end else begin
-      aw_full     <= aw_full_next;
-      w_full      <= w_full_next;
-      ar_full     <= ar_full_next;
+      aw_full     <= aw_held;
+      w_full      <= w_held;
+      ar_full     <= ar_held;
       in_flight   <= in_flight_next;
-      csr_bvalid  <= bvalid_next;
-      csr_rvalid  <= rvalid_next;
-      csr_awready <= port_open && !aw_full_next && (!ar_full_next || w_full_next);
-      csr_wready  <= port_open && !w_full_next && (!ar_full_next || aw_full_next);
-      csr_arready <= port_open && !aw_full_next && !w_full_next && !ar_full_next;
+      csr_bvalid  <= b_waiting || (answer && cmd_write);
+      csr_rvalid  <= r_waiting || (answer && !cmd_write);
+      csr_awready <= port_open && !aw_held && (!ar_held || w_held);
+      csr_wready  <= port_open && !w_held && (!ar_held || aw_held);
+      csr_arready <= port_open && !aw_held && !w_held && !ar_held;
     end
   end
 
@@ -132,27 +130,30 @@ module atc_csr_axi
   // Address and data capture
   // --------------------------------------------------------------------------
 
+  // Every cycle with a ready high loads the channel's register. A ready is
+  // high only while its register is empty, so a cycle without a transfer
+  // loads nothing that is used.
   logic aw_clk;
   logic w_clk;
   logic ar_clk;
 
   atc_clock_gate u_gate_aw (
     .clk         (clk),
-    .enable      (aw_take),
+    .enable      (csr_awready),
     .test_enable (test_enable),
     .gated_clk   (aw_clk)
   );
 
   atc_clock_gate u_gate_w (
     .clk         (clk),
-    .enable      (w_take),
+    .enable      (csr_wready),
     .test_enable (test_enable),
     .gated_clk   (w_clk)
   );
 
   atc_clock_gate u_gate_ar (
     .clk         (clk),
-    .enable      (ar_take),
+    .enable      (csr_arready),
     .test_enable (test_enable),
     .gated_clk   (ar_clk)
   );
@@ -234,5 +235,28 @@ module atc_csr_axi
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  b_held : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    (csr_bvalid && !csr_bready) |=> (csr_bvalid && $stable(csr_bresp)));
+
+  r_held : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    (csr_rvalid && !csr_rready) |=> (csr_rvalid && $stable(csr_rresp) && $stable(csr_rdata)));
+
+  one_response : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    !(csr_bvalid && csr_rvalid));
 
 endmodule
