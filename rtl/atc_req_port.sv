@@ -280,13 +280,23 @@ module atc_req_port
   // Assertions
   // --------------------------------------------------------------------------
 
-  credits_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credits_in_range : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     credits <= (SLOT_W + 1)'(NUM_SLOTS));
 
-  no_load_over_held : assert property (@(posedge clk) disable iff (!rst_n)
+  no_load_over_held : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     eng_req_ready |-> !entry_held[write_index]);
 
-  pop_only_valid : assert property (@(posedge clk) disable iff (!rst_n)
+  pop_only_valid : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     (q_pop & ~queue_head_valid) == '0);
 
 endmodule
