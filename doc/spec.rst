@@ -111,14 +111,17 @@ A fill takes three cycles with priority at the macros: F0 re-reads both tag
 words of the set, F1 chooses the way (the way that already holds the key, else
 the lowest invalid way, else the pseudo-LRU victim), and F2 writes the tag word
 and the descriptor in the same cycle and sets the valid bit. New tag reads of
-lookups are held from F0 to F2. A lookup whose tag read came before F0 reads its
-descriptor by F1, before the write, so a lookup never reads a descriptor of a
-way rewritten after its compare. Only fills write tag words, one at a time per
+lookups are held from F0 to F2. A hit that has matched the way being rewritten
+and still waits for its pipeline grant when F2 writes is turned into a miss and
+walked, so a lookup never reads the descriptor of a way rewritten after its
+compare. Only fills write tag words, one at a time per
 bank, each from its own re-read, so no word is written back from a stale read.
 
 A parity error in a cached descriptor clears the way's valid bit and sends the
 lookup to the walker as a miss. A miss leaves the bank through a small miss
-queue without stalling later hits.
+queue without stalling later hits. Because a parity miss leaves at a fixed cycle
+after the descriptor read, a bank asks for a pipeline grant only while its miss
+queue has a place for every lookup whose parity is still unchecked.
 
 1.5 Walker
 ----------
