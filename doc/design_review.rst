@@ -5,8 +5,7 @@ ATC design review
 The plan of the ATC was reviewed before design work by readers who had no part
 in it and were given only the requirements and the plan. Each reader worked
 concrete cases through the plan and reported only faults shown with a failing
-case. The plan was corrected for every finding before the RTL was written, and
-later changes to the architecture were reviewed in the same way.
+case. The plan was corrected for every finding before the RTL was written.
 
 1 Review of the plan
 ====================
@@ -80,9 +79,11 @@ DR-14  The macros have 1,836 inputs, not 3,500,    Minor     Carry-save split of
 2 Review of later changes
 =========================
 
-The changes made to the plan after the first review (no replay through the bank,
-the walk-freeing rule, the CSR command path and the clock ports) were reviewed
-in the same way. Their findings are listed below.
+A second reading of the plan, by reading alone with nothing run, gave the four
+cases below. Each was checked against the design as built: the design replays no
+miss through a bank, frees a walk only under the rule below, and keeps the CSR
+request toggle through a CSR reset alone; the clock-port skew was added to the
+integration notes and the constraints.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 Case   Failing case                                Severity  Fix                                         Covered by
