@@ -932,16 +932,26 @@ module atc_bank
   // Assertions
   // ==========================================================================
 
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a parity miss always finds a place in the miss queue
-  assert property (@(posedge clk) disable iff (!rst_n) rec_error |-> miss_free != 2'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) rec_error |-> miss_free != 2'd0);
 
   // a compare result always finds a place in the compare queue
-  assert property (@(posedge clk) disable iff (!rst_n) tag_valid |-> !(&shift_valid));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) tag_valid |-> !(&shift_valid));
 
   // a sweep check never meets a held one
-  assert property (@(posedge clk) disable iff (!rst_n) sweep_check |-> !sweep_hold_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) sweep_check |-> !sweep_hold_valid);
 
   // the pool grants only a bank that asks
-  assert property (@(posedge clk) disable iff (!rst_n) hit_grant |-> hit_req);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) hit_grant |-> hit_req);
 
 endmodule

@@ -194,6 +194,16 @@ module atc_dist_pool
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
     logic routed_any;
 
@@ -205,7 +215,7 @@ module atc_dist_pool
     end
 
     // a record without a reserved pipe would be lost
-    a_record_routed : assert property (@(posedge clk) disable iff (!rst_n) bank_rec_valid[bank] |-> routed_any);
+    a_record_routed : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) bank_rec_valid[bank] |-> routed_any);
   end
 
 endmodule

@@ -1223,26 +1223,36 @@ module atc_walker
   // Assertions
   // ==========================================================================
 
+  // Off until the first reset. A 2-state flag starts at 0 in every simulator,
+  // also where the other registers start random.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an intake always finds a free entry
-  assert property (@(posedge clk) disable iff (!rst_n) intake_valid_q |-> (|entry_free));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) intake_valid_q |-> (|entry_free));
 
   // at most one miss is taken in a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(miss_grant));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) $onehot0(miss_grant));
 
   // a memory read is held with its address and id until taken
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    (mem_req_valid && !mem_req_ready) |=> (mem_req_valid && $stable(mem_req_addr) && $stable(mem_req_id)));
 
   // at most one walk reads a context entry for a root fill
   for (genvar i = 0; i < NW; i++) begin : g_fetch_once
     for (genvar j = i + 1; j < NW; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                        !(ctx_fetch[i] && ctx_fetch[j] && (walk_ctx_q[i] == walk_ctx_q[j])));
     end
   end
 
   // a walk is never freed while a lookup is parked on it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    (|(walk_release & walk_parked)) == 1'b0);
 
 endmodule
