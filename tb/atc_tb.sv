@@ -108,6 +108,7 @@ module atc_tb;
 
   real    period_ns   = 0.8889;
   real    half_period = 0.44445;
+  real    drive_delay = 0.1111;
   longint cycle       = 0;
   realtime tick_time  = 0;
   event   tick;
@@ -119,6 +120,7 @@ module atc_tb;
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       half_period = period_ns / 2.0;
+      drive_delay = half_period / 4.0;
     end
     forever begin
       #(half_period);
@@ -284,6 +286,83 @@ module atc_tb;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // ==========================================================================
+  // Input values for the coming edge
+  // ==========================================================================
+
+  bit                next_rst_core_n = 1'b0;
+  bit                next_rst_csr_n  = 1'b0;
+
+  bit                next_eng_req_valid [NUM_PORTS];
+  bit [7:0]          next_eng_req_tag   [NUM_PORTS];
+  bit [11:0]         next_eng_req_ctx   [NUM_PORTS];
+  bit [63:0]         next_eng_req_gaddr [NUM_PORTS];
+  bit                next_eng_rsp_ready [NUM_PORTS];
+
+  bit                next_mem_req_ready = 1'b0;
+  bit                next_mem_rsp_valid = 1'b0;
+  bit [2:0]          next_mem_rsp_id    = 3'd0;
+  bit [127:0]        next_mem_rsp_data  = '0;
+  bit                next_mem_rsp_err   = 1'b0;
+
+  bit                next_csr_awvalid = 1'b0;
+  bit [11:0]         next_csr_awaddr  = '0;
+  bit                next_csr_wvalid  = 1'b0;
+  bit [31:0]         next_csr_wdata   = '0;
+  bit [3:0]          next_csr_wstrb   = '0;
+  bit                next_csr_bready  = 1'b0;
+  bit                next_csr_arvalid = 1'b0;
+  bit [11:0]         next_csr_araddr  = '0;
+  bit                next_csr_rready  = 1'b0;
+
+  bit                next_pt_in_valid = 1'b0;
+  bit [PT_WIDTH-1:0] next_pt_in_data  = '0;
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      next_eng_req_valid[p] = 1'b0;
+      next_eng_req_tag[p]   = '0;
+      next_eng_req_ctx[p]   = '0;
+      next_eng_req_gaddr[p] = '0;
+      next_eng_rsp_ready[p] = 1'b0;
+    end
+  end
+
+  // Every input of the block is written here alone, with non-blocking
+  // assignments a quarter of the low phase after the falling edge of clk_core,
+  // for both clocks. The simulator orders logic without seeing what a class
+  // method writes, so logic behind a port written from a method could see the
+  // value a cycle late. The methods only set the values above, and the delay
+  // lets the CSR master, which wakes at the falling edge too, finish first.
+  always @(negedge clk_core) begin
+    #(drive_delay);
+    rst_core_n    <= next_rst_core_n;
+    rst_csr_n     <= next_rst_csr_n;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      eng_req_valid[p] <= next_eng_req_valid[p];
+      eng_req_tag[p]   <= next_eng_req_tag[p];
+      eng_req_ctx[p]   <= next_eng_req_ctx[p];
+      eng_req_gaddr[p] <= next_eng_req_gaddr[p];
+      eng_rsp_ready[p] <= next_eng_rsp_ready[p];
+    end
+    mem_req_ready <= next_mem_req_ready;
+    mem_rsp_valid <= next_mem_rsp_valid;
+    mem_rsp_id    <= next_mem_rsp_id;
+    mem_rsp_data  <= next_mem_rsp_data;
+    mem_rsp_err   <= next_mem_rsp_err;
+    csr_awvalid   <= next_csr_awvalid;
+    csr_awaddr    <= next_csr_awaddr;
+    csr_wvalid    <= next_csr_wvalid;
+    csr_wdata     <= next_csr_wdata;
+    csr_wstrb     <= next_csr_wstrb;
+    csr_bready    <= next_csr_bready;
+    csr_arvalid   <= next_csr_arvalid;
+    csr_araddr    <= next_csr_araddr;
+    csr_rready    <= next_csr_rready;
+    pt_in_valid   <= next_pt_in_valid;
+    pt_in_data    <= next_pt_in_data;
+  end
 
   // ==========================================================================
   // Bench state
@@ -1017,15 +1096,15 @@ module atc_tb;
         end
 
         // payload lines carry noise while valid is low
-        eng_req_valid[p] = req_driven[p];
+        next_eng_req_valid[p] = req_driven[p];
         if (req_driven[p]) begin
-          eng_req_tag[p]   = req_drive[p].tag;
-          eng_req_ctx[p]   = req_drive[p].ctx;
-          eng_req_gaddr[p] = req_drive[p].gaddr;
+          next_eng_req_tag[p]   = req_drive[p].tag;
+          next_eng_req_ctx[p]   = req_drive[p].ctx;
+          next_eng_req_gaddr[p] = req_drive[p].gaddr;
         end else begin
-          eng_req_tag[p]   = 8'($urandom);
-          eng_req_ctx[p]   = 12'($urandom);
-          eng_req_gaddr[p] = {$urandom, $urandom};
+          next_eng_req_tag[p]   = 8'($urandom);
+          next_eng_req_ctx[p]   = 12'($urandom);
+          next_eng_req_gaddr[p] = {$urandom, $urandom};
         end
 
         case (rsp_mode[p])
@@ -1033,8 +1112,8 @@ module atc_tb;
           2:       ready = $urandom_range(999) < rsp_permille[p];
           default: ready = 1'b1;
         endcase
-        rsp_drive[p]     = ready;
-        eng_rsp_ready[p] = ready;
+        rsp_drive[p]          = ready;
+        next_eng_rsp_ready[p] = ready;
       end
     endfunction
 
@@ -1190,7 +1269,7 @@ module atc_tb;
       end else begin
         mem_req_drive = mem_ready_permille >= 1000 || $urandom_range(999) < mem_ready_permille;
       end
-      mem_req_ready = mem_req_drive;
+      next_mem_req_ready = mem_req_drive;
 
       if (!mem_rsp_drive && !core_in_reset) begin
         foreach (mem_pending[i]) begin
@@ -1205,15 +1284,15 @@ module atc_tb;
         end
       end
 
-      mem_rsp_valid = mem_rsp_drive;
+      next_mem_rsp_valid = mem_rsp_drive;
       if (mem_rsp_drive) begin
-        mem_rsp_id   = mem_rsp_current.id;
-        mem_rsp_data = mem_rsp_current.data;
-        mem_rsp_err  = mem_rsp_current.err;
+        next_mem_rsp_id   = mem_rsp_current.id;
+        next_mem_rsp_data = mem_rsp_current.data;
+        next_mem_rsp_err  = mem_rsp_current.err;
       end else begin
-        mem_rsp_id   = 3'($urandom);
-        mem_rsp_data = {$urandom, $urandom, $urandom, $urandom};
-        mem_rsp_err  = 1'($urandom);
+        next_mem_rsp_id   = 3'($urandom);
+        next_mem_rsp_data = {$urandom, $urandom, $urandom, $urandom};
+        next_mem_rsp_err  = 1'($urandom);
       end
     endfunction
 
@@ -1243,8 +1322,8 @@ module atc_tb;
         pt_probe_sent  = 1'b1;
         pt_probe_count = cycle;
       end
-      pt_in_valid = valid;
-      pt_in_data  = data;
+      next_pt_in_valid = valid;
+      next_pt_in_data  = data;
       pt_hist_valid[cycle % 8] = valid;
       pt_hist_data[cycle % 8]  = data;
     endfunction
@@ -1277,7 +1356,7 @@ module atc_tb;
     static function void apply_resets(bit slot);
       if (core_assert_req) begin
         core_assert_req = 1'b0;
-        rst_core_n      = 1'b0;
+        next_rst_core_n = 1'b0;
         core_in_reset   = 1'b1;
         core_rst_edge   = cycle + 1;
         core_left       = 1'b0;
@@ -1298,13 +1377,13 @@ module atc_tb;
       end
       if (core_release_req) begin
         core_release_req = 1'b0;
-        rst_core_n       = 1'b1;
+        next_rst_core_n  = 1'b1;
         core_in_reset    = 1'b0;
         core_rel_edge    = cycle + 1;
       end
       if (slot && csr_assert_req) begin
         csr_assert_req = 1'b0;
-        rst_csr_n      = 1'b0;
+        next_rst_csr_n = 1'b0;
         csr_in_reset   = 1'b1;
         csr_rst_edge   = cycle + 1;
         csr_abort      = 1'b1;
@@ -1312,7 +1391,7 @@ module atc_tb;
       end
       if (slot && csr_release_req) begin
         csr_release_req = 1'b0;
-        rst_csr_n       = 1'b1;
+        next_rst_csr_n  = 1'b1;
         csr_in_reset    = 1'b0;
         csr_rel_edge    = cycle + 1;
         csr_abort       = 1'b0;
@@ -1635,22 +1714,22 @@ module atc_tb;
           if (aw_wait > 0) begin
             aw_wait--;
           end else begin
-            csr_awvalid = 1'b1;
-            csr_awaddr  = waddr;
+            next_csr_awvalid = 1'b1;
+            next_csr_awaddr  = waddr;
           end
         end
         if (!w_done) begin
           if (w_wait > 0) begin
             w_wait--;
           end else begin
-            csr_wvalid = 1'b1;
-            csr_wdata  = wdata;
-            csr_wstrb  = wstrb;
+            next_csr_wvalid = 1'b1;
+            next_csr_wdata  = wdata;
+            next_csr_wstrb  = wstrb;
           end
         end
         if (!ar_done) begin
-          csr_arvalid = 1'b1;
-          csr_araddr  = raddr;
+          next_csr_arvalid = 1'b1;
+          next_csr_araddr  = raddr;
         end
 
         // responses, optionally left waiting for a few cycles
@@ -1667,11 +1746,11 @@ module atc_tb;
           end
           if (csr_bvalid && b_wait > 0) begin
             b_wait--;
-            csr_bready = 1'b0;
+            next_csr_bready = 1'b0;
             b_waiting  = 1'b1;
             b_held     = csr_bresp;
           end else begin
-            csr_bready = 1'b1;
+            next_csr_bready = 1'b1;
           end
         end
         if (!r_done) begin
@@ -1687,20 +1766,20 @@ module atc_tb;
           end
           if (csr_rvalid && r_wait > 0) begin
             r_wait--;
-            csr_rready  = 1'b0;
+            next_csr_rready  = 1'b0;
             r_waiting   = 1'b1;
             r_held      = csr_rresp;
             r_held_data = csr_rdata;
           end else begin
-            csr_rready = 1'b1;
+            next_csr_rready = 1'b1;
           end
         end
 
-        aw_fire = csr_awvalid && csr_awready && !aw_done;
-        w_fire  = csr_wvalid && csr_wready && !w_done;
-        ar_fire = csr_arvalid && csr_arready && !ar_done;
-        b_fire  = csr_bvalid && csr_bready && !b_done && aw_done && w_done;
-        r_fire  = csr_rvalid && csr_rready && !r_done && ar_done;
+        aw_fire = next_csr_awvalid && csr_awready && !aw_done;
+        w_fire  = next_csr_wvalid && csr_wready && !w_done;
+        ar_fire = next_csr_arvalid && csr_arready && !ar_done;
+        b_fire  = csr_bvalid && next_csr_bready && !b_done && aw_done && w_done;
+        r_fire  = csr_rvalid && next_csr_rready && !r_done && ar_done;
         if (b_fire) begin
           bresp = csr_bresp;
         end
@@ -1711,19 +1790,19 @@ module atc_tb;
 
         if (trace) begin
           $display("trace edge %0d: CSR aw %b/%b w %b/%b b %b/%b(%0d) ar %b/%b r %b/%b(%0d, 0x%08h)", cycle + 1,
-                   csr_awvalid, csr_awready, csr_wvalid, csr_wready, csr_bvalid, csr_bready, csr_bresp,
-                   csr_arvalid, csr_arready, csr_rvalid, csr_rready, csr_rresp, csr_rdata);
+                   next_csr_awvalid, csr_awready, next_csr_wvalid, csr_wready, csr_bvalid, next_csr_bready, csr_bresp,
+                   next_csr_arvalid, csr_arready, csr_rvalid, next_csr_rready, csr_rresp, csr_rdata);
         end
         csr_slot();
 
         if (aw_fire) begin
           aw_done     = 1'b1;
           axi_aw_done = 1'b1;
-          csr_awvalid = 1'b0;
+          next_csr_awvalid = 1'b0;
         end
         if (w_fire) begin
           w_done     = 1'b1;
-          csr_wvalid = 1'b0;
+          next_csr_wvalid = 1'b0;
         end
         if ((aw_fire || w_fire) && aw_done && w_done) begin
           csr_commands++;
@@ -1732,17 +1811,17 @@ module atc_tb;
         end
         if (ar_fire) begin
           ar_done     = 1'b1;
-          csr_arvalid = 1'b0;
+          next_csr_arvalid = 1'b0;
           csr_commands++;
           axi_handed            = 1'b1;
         end
         if (b_fire) begin
           b_done     = 1'b1;
-          csr_bready = 1'b0;
+          next_csr_bready = 1'b0;
         end
         if (r_fire) begin
           r_done     = 1'b1;
-          csr_rready = 1'b0;
+          next_csr_rready = 1'b0;
           axi_r_handshake_edge = cycle - 1;
         end
 
@@ -1753,11 +1832,11 @@ module atc_tb;
         end
       end
 
-      csr_awvalid = 1'b0;
-      csr_wvalid  = 1'b0;
-      csr_arvalid = 1'b0;
-      csr_bready  = 1'b0;
-      csr_rready  = 1'b0;
+      next_csr_awvalid = 1'b0;
+      next_csr_wvalid  = 1'b0;
+      next_csr_arvalid = 1'b0;
+      next_csr_bready  = 1'b0;
+      next_csr_rready  = 1'b0;
       axi_busy    = 1'b0;
     endtask
 
@@ -3187,9 +3266,8 @@ module atc_tb;
     -> tick;
   end
 
-  // A ready must not follow the valid of its own cycle. The simulator leaves
-  // an output bound to an unpacked element stale after an input written from
-  // a class method, so there this check is blind to a combinational ready.
+  // A ready must not follow the valid of its own cycle. The inputs have
+  // changed by mid-cycle, so a combinational ready shows here.
   always @(negedge clk_core) begin
     #(half_period / 2.0);
     if (cycle >= RESET_HOLD) begin
