@@ -189,16 +189,6 @@ module atc_tb;
   logic [15:0]       scan_in = '0;
   logic [15:0]       scan_out;
 
-  initial begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      eng_req_valid[p] = 1'b0;
-      eng_req_tag[p]   = '0;
-      eng_req_ctx[p]   = '0;
-      eng_req_gaddr[p] = '0;
-      eng_rsp_ready[p] = 1'b0;
-    end
-  end
-
   atc dut (
     .clk_core        (clk_core),
     .clk_csr         (clk_csr),
@@ -294,11 +284,11 @@ module atc_tb;
   bit                next_rst_core_n = 1'b0;
   bit                next_rst_csr_n  = 1'b0;
 
-  bit                next_eng_req_valid [NUM_PORTS];
-  bit [7:0]          next_eng_req_tag   [NUM_PORTS];
-  bit [11:0]         next_eng_req_ctx   [NUM_PORTS];
-  bit [63:0]         next_eng_req_gaddr [NUM_PORTS];
-  bit                next_eng_rsp_ready [NUM_PORTS];
+  bit                next_eng_req_valid [NUM_PORTS] = '{default: '0};
+  bit [7:0]          next_eng_req_tag   [NUM_PORTS] = '{default: '0};
+  bit [11:0]         next_eng_req_ctx   [NUM_PORTS] = '{default: '0};
+  bit [63:0]         next_eng_req_gaddr [NUM_PORTS] = '{default: '0};
+  bit                next_eng_rsp_ready [NUM_PORTS] = '{default: '0};
 
   bit                next_mem_req_ready = 1'b0;
   bit                next_mem_rsp_valid = 1'b0;
@@ -319,24 +309,14 @@ module atc_tb;
   bit                next_pt_in_valid = 1'b0;
   bit [PT_WIDTH-1:0] next_pt_in_data  = '0;
 
-  initial begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      next_eng_req_valid[p] = 1'b0;
-      next_eng_req_tag[p]   = '0;
-      next_eng_req_ctx[p]   = '0;
-      next_eng_req_gaddr[p] = '0;
-      next_eng_rsp_ready[p] = 1'b0;
-    end
-  end
-
   // Every input of the block is written here alone, with non-blocking
-  // assignments a quarter of the low phase after the falling edge of clk_core,
-  // for both clocks. The simulator orders logic without seeing what a class
-  // method writes, so logic behind a port written from a method could see the
-  // value a cycle late. The methods only set the values above, and the delay
-  // lets the CSR master, which wakes at the falling edge too, finish first.
-  always @(negedge clk_core) begin
-    #(drive_delay);
+  // assignments at time 0 and then a quarter of the low phase after each
+  // falling edge of clk_core, for both clocks. The simulator orders logic
+  // without seeing what a class method writes, so logic behind a port written
+  // from a method could see the value a cycle late. The methods only set the
+  // values above, and the delay lets the CSR master, which wakes at the
+  // falling edge too, finish first.
+  task automatic apply_inputs();
     rst_core_n    <= next_rst_core_n;
     rst_csr_n     <= next_rst_csr_n;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -362,6 +342,15 @@ module atc_tb;
     csr_rready    <= next_csr_rready;
     pt_in_valid   <= next_pt_in_valid;
     pt_in_data    <= next_pt_in_data;
+  endtask
+
+  initial begin
+    apply_inputs();
+  end
+
+  always @(negedge clk_core) begin
+    #(drive_delay);
+    apply_inputs();
   end
 
   // ==========================================================================
