@@ -258,10 +258,58 @@ within the sign-off port-skew window. The clk_csr tree is local to the AXI front
 end. In shift mode both clock ports are driven at 200 MHz, and the clock gates
 are transparent while scan_en is 1.
 
-5 Verification
+5 Sizing from the performance model
+===================================
+
+A cycle-level model of the lookup path (``perf/``, ``make perf``) sized the
+credits, queues and miss entries, and the first synthesis set the number of
+distribution pipelines. The sustained rates of the chosen sizes (16 credits a
+port, request queues of two, 16 miss entries) on the measured workload are
+listed below, from the model's run with seed 1.
+
+=====================  ============  ========  ====================
+Pipelines              Sustained     Target    Synthesized cells
+=====================  ============  ========  ====================
+2 (chosen)             1.976         1.8       85,304
+3                      2.866         3.0       92,618
+4                      3.054         3.0       105,540
+=====================  ============  ========  ====================
+
+Three pipelines never reach 3.0 in the model (2.93 at most, with 20 credits and
+queues of three), so they are no candidate. Two pipelines meet their target and
+give the count nearest the estimate, so ``NUM_DIST_PIPES`` is 2. With contexts
+spread over all 4,096 the root-pointer hit rate falls to 0.13, and two pipelines
+still sustain 1.976.
+
+6 Verification
 ==============
 
 The testbench is self-checking against a SystemVerilog reference model of the
-translation, and its runs are listed in section 6. The message and bank-pipeline protocols are
-model-checked (``model/``), and a cycle-level performance model (``perf/``)
-sizes the queues and credits.
+translation, written from the interface specification. Its runs are listed
+below; each ends with BENCH PASS and all ten take about 11 s in Verilator.
+
+================  =============================================================
+Run               Checks
+================  =============================================================
+latency           Reference-model sweep over every node count; every port to
+                  every bank uncontended (hit latency and spread)
+workload          Sustained rate on the measured workload, with hit rate,
+                  root-pointer hit rate and walker occupancy
+faults            Every fault status, limit edges, descriptor checks, counters
+coldstart         All misses on four ports from reset, watchdog on the oldest
+fillrace          Lookups of keys sharing a set and tag word around fills
+shootdown         Shootdown in mid-traffic with a delayed context-table read
+                  and a changed table
+reset             Each reset alone in mid-traffic, after odd and even command
+                  counts, with and without a command in flight, and an access
+                  in the first cycle after each reset
+csr               Every register, SLVERR cases, write address and data orders
+backpressure      Engine 0 not ready for 1,000 cycles while engines 1 to 3 hit
+passthrough       Streaming through a core reset, latency of every word
+================  =============================================================
+
+The message and bank-pipeline protocols are model-checked (``make model``):
+each review rule removed in turn gives its failing case, and both models pass
+with all rules. A parity error in a cached descriptor cannot be produced from
+the ports, so the bench covers only a fetched descriptor's parity error; the
+two model cases that need one are not run in the bench.
