@@ -161,7 +161,15 @@ bank and set come from a 9-bit index. With ``t`` the upper 31 key bits
 (``t = {ctx[11:0], seg[27:9]}``), the index is
 ``t[8:0] ^ t[17:9] ^ t[26:18] ^ {5'b0, t[30:27]} ^ seg[8:0]``. The bank is index
 bits 1:0 and the set index bits 8:2. A cache holds at most 2,048 keys, 512 in a
-bank and 4 in a set; a fill into a full set replaces a way by tree pseudo-LRU.
+bank and 4 in a set.
+
+A fill writes the way that already holds its key, else the lowest-numbered
+invalid way, else the pseudo-LRU victim. Each set keeps three pseudo-LRU bits,
+cleared by a core reset. When a hit reads its descriptor from way ``w``, or a
+fill writes way ``w``, bit 0 becomes ``!w[1]``; if ``w[1]`` is 0, bit 1 becomes
+``!w[0]``, otherwise bit 2 becomes ``!w[0]``. The victim is way ``{1, bit 2}``
+when bit 0 is 1, else way ``{0, bit 1}``. When a fill and a hit of one bank
+update in the same cycle, only the fill's update is made.
 
 3.3 Response
 ------------
