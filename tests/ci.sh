@@ -32,10 +32,10 @@ step() {
 
 
 # ----------------------------------------------------------------------------
-# Function: lock, design and bench
+# Function: lock, design, bench and mutants
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/atc.toml --only lock,design,bench --out "$BUILD/signoff/ci-function"
+step function signoff run signoff/atc.toml --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function"
 
 # ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
