@@ -332,12 +332,14 @@ proc loads_behind_buffers {net} {
 set chain_heads 0
 set chain_lengths {}
 set chain_faults {}
+# balance counts scan flops; a lockup latch is not a scan cell
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set term [$block findBTerm "scan_in\[$chain\]"]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
   set net [$term getNet]
   set length 0
+  set flops 0
   set ended ""
   while {$ended eq ""} {
     set next {}
@@ -357,6 +359,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [lindex $next 0]
     incr length
+    if {![string match DLL* [[$inst getMaster] getName]]} { incr flops }
     set output [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]]
     set net [$output getNet]
     if {$net eq "NULL"} {
@@ -366,7 +369,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {$length > 0} {
     incr chain_heads
-    lappend chain_lengths $length
+    lappend chain_lengths $flops
     if {$ended ne "broken"} { incr chained $length }
   }
 }
@@ -379,7 +382,7 @@ if {$chain_heads == 0 && [info exists ::env(SCAN_UNSTITCHED)] && $::env(SCAN_UNS
   verdict scan:coverage [expr {$chained == $scan + $lockups}] "$chained cells in chains, $scan scan flops and $lockups lockup latches"
   if {[llength $chain_lengths]} {
     set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
-    verdict scan:balance [expr {$spread <= 1}] "chain lengths [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths]"
+    verdict scan:balance [expr {$spread <= 1}] "chain lengths [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] scan flops"
   }
 }
 

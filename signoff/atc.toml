@@ -47,6 +47,15 @@ name = "clk_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# scan chain ends are timed in functional mode too, on clk_core
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # the tester's budget in shift mode, on every port
 [[timing.port]]
 name = "*"
