@@ -79,8 +79,12 @@ set mesh_width_m8     0.288
 set mesh_pitch_m8     10.8
 set mesh_offset_m8    5.4
 
-# Via arrays above M6 at the default pitch break V6 and V8 spacing.
+# Via arrays above M6 at the default pitch break V6 and V8 spacing. A stack
+# under a 1.6 um M9 strap would leave M7 pads 1.5 um wide, over the deck's
+# 0.64 um limit on M7 across its direction (M7.W.2), so each stack has at most
+# four columns of cuts.
 set mesh_cut_pitch    0.114
+set stack_columns     4
 
 # Bumps of each rail 50 um apart, 16 um pads, feeding the M9 straps beneath.
 set bump_layer        M9
@@ -133,12 +137,19 @@ set sram_delay_limit        6
 
 set setup_margin          0
 set hold_margin           10
+set slew_margin           20
+set cap_margin            20
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
+
+# Extraction after routing read a dist_pipe multiply path 14 ps worse than
+# the global routes' estimate, mostly from clock skew on the two gated
+# branches, so repair on the routes keeps 20 ps of setup in hand.
+set route_setup_margin    20
 
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires. Each threshold voltage has its own, since a gap takes the

@@ -8,13 +8,8 @@ load_design
 # Every port that switches meets a buffer and nothing else.
 buffer_ports -buffer_cell $port_buffer
 
-# The scan enable is held at 0 in functional mode, and repair leaves a net
-# under case analysis unbuffered. The case is lifted here so that the enable
-# gets its buffer tree, and every later stage reads it again from the SDC.
-unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose

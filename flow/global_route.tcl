@@ -22,9 +22,10 @@ report_stage_timing
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+repair_design_with_scan_enable
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT)_congestion_repaired.rpt
 

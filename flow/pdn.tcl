@@ -26,7 +26,7 @@ add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch -max_columns $stack_columns
 
 # ----------------------------------------------------------------------------
 # SRAM grid
@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch
 # The macros' supply pins are M4 bars across their width; the M9 straps above
 # reach them by via stacks.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_row_halo
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $mesh_cut_pitch -max_columns $stack_columns
 
 pdngen
 

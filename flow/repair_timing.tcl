@@ -9,7 +9,7 @@ source flow/setup.tcl
 load_design
 
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

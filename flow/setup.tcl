@@ -104,6 +104,17 @@ proc report_vt_share {} {
   }
 }
 
+# Repair leaves the nets of a port under case analysis unbuffered, so the
+# scan enable, held at 0 in functional mode, is freed for the repair and held
+# again after it. Its tree then keeps its slew as hold buffers move cells.
+# A share of each slew and load limit is kept in hand for the wires that
+# routing adds.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_stage {} {
   write_db  $::env(STAGE_OUT).odb
   write_def $::env(STAGE_OUT).def
