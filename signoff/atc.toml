@@ -6,10 +6,14 @@ include = "signoff/atc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder of the layout; a run elsewhere is named by -D atc=FOLDER.
+[vars]
+atc = "build/atc"
+
 [files]
-synth = "build/atc/synth/atc.v"
-def   = "build/atc/final/atc.def"
-gds   = "build/atc/final/atc.gds"
+synth = "$atc/synth/atc.v"
+def   = "$atc/final/atc.def"
+gds   = "$atc/final/atc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -47,6 +51,16 @@ name = "clk_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the scan ports are timed on clk_core in functional mode too, with the
+# budget of the other north-edge ports, so that no register pin is untimed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # scan chain ends are timed in functional mode too, on clk_core
 [[timing.port]]
 name = "scan_*"
@@ -66,6 +80,92 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Bumps of each rail 50 um apart, the two rails' grids offset by half a pitch,
+# each feeding the M9 straps of its net under its 16 um pad. The points are
+# written by 'make power-sources' from the final layout and must be written
+# again whenever the outline changes.
+[power.sources]
+VDD = [
+  ["M9", 21.060, 14.660],
+  ["M9", 10.260, 14.660],
+  ["M9", 64.260, 14.660],
+  ["M9", 118.260, 14.660],
+  ["M9", 107.460, 14.660],
+  ["M9", 172.260, 14.660],
+  ["M9", 161.460, 14.660],
+  ["M9", 215.460, 14.660],
+  ["M9", 269.460, 14.660],
+  ["M9", 258.660, 14.660],
+  ["M9", 21.060, 64.660],
+  ["M9", 10.260, 64.660],
+  ["M9", 64.260, 64.660],
+  ["M9", 118.260, 64.660],
+  ["M9", 107.460, 64.660],
+  ["M9", 172.260, 64.660],
+  ["M9", 161.460, 64.660],
+  ["M9", 215.460, 64.660],
+  ["M9", 269.460, 64.660],
+  ["M9", 258.660, 64.660],
+  ["M9", 21.060, 114.660],
+  ["M9", 10.260, 114.660],
+  ["M9", 64.260, 114.660],
+  ["M9", 118.260, 114.660],
+  ["M9", 107.460, 114.660],
+  ["M9", 172.260, 114.660],
+  ["M9", 161.460, 114.660],
+  ["M9", 215.460, 114.660],
+  ["M9", 269.460, 114.660],
+  ["M9", 258.660, 114.660],
+  ["M9", 21.060, 164.660],
+  ["M9", 10.260, 164.660],
+  ["M9", 64.260, 164.660],
+  ["M9", 118.260, 164.660],
+  ["M9", 107.460, 164.660],
+  ["M9", 172.260, 164.660],
+  ["M9", 161.460, 164.660],
+  ["M9", 215.460, 164.660],
+  ["M9", 269.460, 164.660],
+  ["M9", 258.660, 164.660],
+]
+VSS = [
+  ["M9", 37.260, 39.660],
+  ["M9", 91.260, 39.660],
+  ["M9", 145.260, 39.660],
+  ["M9", 134.460, 39.660],
+  ["M9", 188.460, 39.660],
+  ["M9", 242.460, 39.660],
+  ["M9", 231.660, 39.660],
+  ["M9", 285.660, 39.660],
+  ["M9", 37.260, 89.660],
+  ["M9", 91.260, 89.660],
+  ["M9", 145.260, 89.660],
+  ["M9", 134.460, 89.660],
+  ["M9", 188.460, 89.660],
+  ["M9", 242.460, 89.660],
+  ["M9", 231.660, 89.660],
+  ["M9", 285.660, 89.660],
+  ["M9", 37.260, 139.660],
+  ["M9", 91.260, 139.660],
+  ["M9", 145.260, 139.660],
+  ["M9", 134.460, 139.660],
+  ["M9", 188.460, 139.660],
+  ["M9", 242.460, 139.660],
+  ["M9", 231.660, 139.660],
+  ["M9", 285.660, 139.660],
+  ["M9", 37.260, 189.660],
+  ["M9", 91.260, 189.660],
+  ["M9", 145.260, 189.660],
+  ["M9", 134.460, 189.660],
+  ["M9", 188.460, 189.660],
+  ["M9", 242.460, 189.660],
+  ["M9", 231.660, 189.660],
+  ["M9", 285.660, 189.660],
+]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -82,8 +182,22 @@ name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Ports the logic does not read
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]"]
+reason = "the CSR registers are 32-bit words, and address bits 1:0 are ignored, as the interface specification states"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_csr to clk_core flops, so that shift holds across the two trees' skew"
 
 [[inserted]]
 hold   = { scan_en = 0 }
