@@ -6,7 +6,11 @@ Each run that decided something is listed below, newest last, with its
 record. Slack is at the slow corner (SS) with the derates and uncertainty of
 the functional constraints. Before the clock tree the clocks are ideal and
 the wires are estimated from the placement, so the hold figure is only a
-first look. DRC counts wait for routing.
+first look. DRC counts wait for routing. On global routes the slack is the
+router's estimate after its repair, and a sign-off row gives the sign-off's
+own slack on extracted parasitics, with hold at FF. Overflow after routing
+counts the gcell edges over the routing layers' real capacity, and DRC the
+router's markers.
 
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cell area
@@ -15,9 +19,12 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `placement_first`_ (81083bb)   placed           -57.6      -947.4     -4.5      0.096     --     17,947
 `placement_first`_ (adders)    placed           -1.9       -1.9       -6.2      0.100     --     18,470
 `placement_first`_ (3fe090a)   placed           -3.4       -4.8       -4.8      0.100     --     17,533
+`layout_first`_ (4 pipes)      global route     +12.1      0.0        +10.4     0         39     --
+`layout_first`_ (2 pipes)      sign-off         +26.1      0.0        +5.1      0         0      16,241
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
+.. _layout_first: layout_first.rst
 
 The number of distribution pipelines was set from the first synthesis at
 two, three and four pipelines; see `sizing`_.
