@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=csr",
       "+test=backpressure",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",

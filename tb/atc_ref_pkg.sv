@@ -96,6 +96,25 @@ package atc_ref_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Pseudo-LRU of a set
+  // --------------------------------------------------------------------------
+
+  // bits after a hit reads way, or a fill writes it
+  function automatic bit [2:0] plru_touch(bit [2:0] bits, bit [1:0] way);
+    bits[0] = !way[1];
+    if (!way[1]) begin
+      bits[1] = !way[0];
+    end else begin
+      bits[2] = !way[0];
+    end
+    return bits;
+  endfunction
+
+  function automatic bit [1:0] plru_victim(bit [2:0] bits);
+    return bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Reciprocal
   // --------------------------------------------------------------------------
 

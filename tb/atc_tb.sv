@@ -3173,6 +3173,243 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Run: replacement
+    // ========================================================================
+
+    static function int desc_reads(key_t key);
+      bit [43:0] word;
+      word = key_desc_word(key);
+      return reads_of_word.exists(word) ? reads_of_word[word] : 0;
+    endfunction
+
+    // one of two contexts of a root-pointer set
+    static function bit [11:0] root_ctx(int root_set, int which);
+      return {(which == 0) ? 4'h3 : 4'hC, 8'(root_set)};
+    endfunction
+
+    static task check_root_step(input string what, input int root_misses, input int walks, input longint reads);
+      bit [31:0] value;
+      read_value(REG_CNT_ROOT_MISSES, value);
+      if (value != 32'(root_misses)) begin
+        fail($sformatf("%s: CNT_ROOT_MISSES %0d, expected %0d", what, value, root_misses));
+      end
+      read_value(REG_CNT_WALKS, value);
+      if (value != 32'(walks)) begin
+        fail($sformatf("%s: CNT_WALKS %0d, expected %0d", what, value, walks));
+      end
+      if (mem_reads != reads) begin
+        fail($sformatf("%s: %0d table reads, expected %0d", what, mem_reads, reads));
+      end
+    endtask
+
+    // Way hit before each fill of a set's replacement chain, -1 for none.
+    // Each of the three chains alone tells every stuck or inverted bit of the
+    // pseudo-LRU update from the rule, and the three keep the sets of a bank
+    // in different states.
+    static function int chain_way(int set, int step);
+      case (set % 3)
+        0:       return (step == 2) ? 0 : -1;
+        1:       return (step == 0) ? 0 : (step == 2) ? 2 : -1;
+        default: return (step == 0) ? 2 : (step == 2) ? 0 : -1;
+      endcase
+    endfunction
+
+    static task test_replacement();
+      key_t      root_keys [2][256];
+      key_t      way_key [512][4];
+      key_t      pending [512];
+      key_t      key;
+      int        reads_before [512];
+      int        key_reads [512][4];
+      bit [2:0]  plru [512];
+      bit [1:0]  victim [512];
+      bit [11:0] fill_ctx [4];
+      bit [47:0] base;
+      int        root_misses;
+      int        walks;
+      longint    reads;
+      int        way;
+
+      base = 48'h0000_2468_0000;
+      program_ctx_base(base);
+      mem_latency = 1;
+      tag_watchdog = 20000;
+
+      // Every set of every bank is filled in way order and then runs a chain
+      // of four replacements: a hit or none, then a lookup of the key
+      // evicted last (a fifth key at first), which must miss and evicts the
+      // victim of the pseudo-LRU rule.
+      for (int k = 0; k < 4; k++) begin
+        fill_ctx[k] = 12'h5E0 + 12'(k * 3);
+      end
+      for (int i = 0; i < 512; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          way_key[i][k] = new_key(fill_ctx[k], 9'(i), random_desc());
+        end
+        pending[i] = new_key(fill_ctx[i % 4], 9'(i), random_desc());
+        plru[i]    = 3'b000;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 512; i++) begin
+          void'(issue_key((i + i / 4 + k) % NUM_PORTS, way_key[i][k]));
+          plru[i] = plru_touch(plru[i], 2'(k));
+        end
+        wait_idle();
+      end
+      for (int i = 0; i < 512; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (desc_reads(way_key[i][k]) != 1) begin
+            fail($sformatf("bank %0d set %0d: key %0d read its descriptor %0d times while the set was filled",
+                           i % 4, i / 4, k, desc_reads(way_key[i][k])));
+          end
+        end
+      end
+
+      for (int step = 0; step < 4; step++) begin
+        // hits, with no fill in flight
+        for (int i = 0; i < 512; i++) begin
+          way = chain_way(i / 4, step);
+          if (way >= 0) begin
+            reads_before[i] = desc_reads(way_key[i][way]);
+            void'(issue_key((i + step) % NUM_PORTS, way_key[i][way]));
+            plru[i] = plru_touch(plru[i], 2'(way));
+          end
+        end
+        wait_idle();
+        for (int i = 0; i < 512; i++) begin
+          way = chain_way(i / 4, step);
+          if (way >= 0 && desc_reads(way_key[i][way]) != reads_before[i]) begin
+            fail($sformatf("bank %0d set %0d (chain %0d, step %0d): the key in way %0d missed",
+                           i % 4, i / 4, (i / 4) % 3, step, way));
+          end
+        end
+
+        // the key out of the set fills its victim, half of the sets at a time
+        for (int i = 0; i < 512; i++) begin
+          victim[i]       = plru_victim(plru[i]);
+          reads_before[i] = desc_reads(pending[i]);
+        end
+        for (int half = 0; half < 2; half++) begin
+          for (int i = 0; i < 512; i++) begin
+            if ((i / 4 + step) % 2 == half) begin
+              void'(issue_key((i + 1) % NUM_PORTS, pending[i]));
+            end
+          end
+          wait_idle();
+        end
+        for (int i = 0; i < 512; i++) begin
+          if (desc_reads(pending[i]) != reads_before[i] + 1) begin
+            fail($sformatf("bank %0d set %0d (chain %0d, step %0d): the key evicted last was still cached",
+                           i % 4, i / 4, (i / 4) % 3, step));
+          end
+          key                   = way_key[i][victim[i]];
+          way_key[i][victim[i]] = pending[i];
+          pending[i]            = key;
+          plru[i]               = plru_touch(plru[i], victim[i]);
+        end
+      end
+
+      // the four keys left in each set hit
+      for (int i = 0; i < 512; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          key_reads[i][k] = desc_reads(way_key[i][k]);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 512; i++) begin
+          void'(issue_key((i + k) % NUM_PORTS, way_key[i][k]));
+        end
+      end
+      wait_idle();
+      for (int i = 0; i < 512; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (desc_reads(way_key[i][k]) != key_reads[i][k]) begin
+            fail($sformatf("bank %0d set %0d (chain %0d): the key in way %0d missed after the last replacement, of way %0d",
+                           i % 4, i / 4, (i / 4) % 3, k, victim[i]));
+          end
+        end
+      end
+      $display("replacement: victims of 512 sets as the pseudo-LRU rule gives, by cycle %0d", cycle);
+
+      // A core reset empties every set and the root-pointer cache. The key
+      // filled last in each set walks again, after the root-pointer sets are
+      // checked from empty.
+      core_reset_assert();
+      wait_cycles(RESET_HOLD);
+      core_reset_release();
+      wait_core_left();
+      program_ctx_base(base);
+      for (int i = 0; i < 6; i++) begin
+        read_expect(12'h030 + 12'(i * 4), 32'h0);
+      end
+
+      // Root-pointer sets. A context of each set below 128 is cached while the
+      // set that differs in context bit 7 is empty, and walks again with a
+      // root-pointer hit after the other sets have changed. Then every set
+      // from 128 takes two contexts, which must both stay cached.
+      root_misses = 0;
+      walks       = 0;
+      reads       = mem_reads;
+      for (int s = 0; s < 128; s++) begin
+        root_keys[0][s] = random_key(root_ctx(s, 0));
+        void'(issue_key(s % NUM_PORTS, root_keys[0][s]));
+      end
+      wait_idle();
+      root_misses += 128;
+      walks       += 128;
+      reads       += 3 * 128;
+      check_root_step("one context in each root-pointer set below 128", root_misses, walks, reads);
+
+      for (int s = 0; s < 128; s++) begin
+        void'(issue_key(s % NUM_PORTS, random_key(root_ctx(s, 0))));
+      end
+      wait_idle();
+      walks += 128;
+      reads += 2 * 128;
+      check_root_step("second walk of each context below 128", root_misses, walks, reads);
+
+      for (int which = 0; which < 2; which++) begin
+        for (int s = 128; s < 256; s++) begin
+          root_keys[which][s] = random_key(root_ctx(s, which));
+          void'(issue_key(s % NUM_PORTS, root_keys[which][s]));
+        end
+        wait_idle();
+        root_misses += 128;
+        walks       += 128;
+        reads       += 3 * 128;
+        check_root_step($sformatf("context %0d of each root-pointer set from 128", which + 1), root_misses, walks, reads);
+      end
+
+      for (int which = 0; which < 2; which++) begin
+        for (int s = 128; s < 256; s++) begin
+          void'(issue_key(s % NUM_PORTS, random_key(root_ctx(s, which))));
+        end
+      end
+      wait_idle();
+      walks += 256;
+      reads += 2 * 256;
+      check_root_step("second walk of both contexts of each set from 128", root_misses, walks, reads);
+      $display("replacement: %0d contexts on all 256 root-pointer sets, %0d context-table reads, by cycle %0d",
+               root_misses, root_misses, cycle);
+
+      for (int i = 0; i < 512; i++) begin
+        key_reads[i][0] = desc_reads(way_key[i][victim[i]]);
+        void'(issue_key((i + 2) % NUM_PORTS, way_key[i][victim[i]]));
+      end
+      wait_idle();
+      for (int i = 0; i < 512; i++) begin
+        if (desc_reads(way_key[i][victim[i]]) != key_reads[i][0] + 1) begin
+          fail($sformatf("bank %0d set %0d: a key cached before the core reset was not walked after it", i % 4, i / 4));
+        end
+      end
+      read_expect(REG_CNT_HITS, 32'd0);
+      read_expect(REG_CNT_MISSES, 32'(walks + 512));
+      read_expect(REG_CNT_WALKS, 32'(walks + 512));
+      $display("replacement: one key of each set walked after the core reset, %0d table reads in all", mem_reads);
+    endtask
+
+    // ========================================================================
     // Run: pass-through
     // ========================================================================
 
@@ -3323,6 +3560,7 @@ module atc_tb;
       "csr":          bench::test_csr();
       "backpressure": bench::test_backpressure();
       "passthrough":  bench::test_passthrough();
+      "replacement":  bench::test_replacement();
       default:        bench::fatal($sformatf("unknown run %s", test_name));
     endcase
     bench::wait_idle();

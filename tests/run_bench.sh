@@ -14,7 +14,7 @@ cd "$root"
 build_dir=${BUILD_DIR:-build/bench}
 period_ns=${PERIOD_NS:-0.8889}
 seed=${SEED:-1}
-all_tests="latency workload faults coldstart fillrace shootdown reset csr backpressure passthrough"
+all_tests="latency workload faults coldstart fillrace shootdown reset csr backpressure passthrough replacement"
 tests=${*:-$all_tests}
 
 # build
