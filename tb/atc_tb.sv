@@ -2446,6 +2446,99 @@ module atc_tb;
         fail($sformatf("completion count %0d after one shootdown", status[31:16]));
       end
       $display("coldstart: %0d lookups in all, latency up to %0d cycles", accepted_total, latency_max);
+
+      queued_misses();
+    endtask
+
+    // Misses that wait behind eight busy walks start walks oldest first, and
+    // the waiting misses of one key all park on the first walk of that key.
+    static task queued_misses();
+      key_t      held [NUM_IDS];
+      bit [43:0] held_word [NUM_IDS];
+      key_t      key;
+      key_t      queue [$];
+      key_t      expected [$];
+      bit [43:0] expected_word [$];
+      bit [11:0] ctx;
+      bit [31:0] walks_before;
+      bit [31:0] walks_after;
+      int        started [$];
+      int        seen [4];
+      bit        in_order;
+      bit        all_read;
+
+      ctx              = 12'h1F4;
+      seen             = '{default: 0};
+      mem_latency      = 20;
+      mem_jitter       = 0;
+      mem_out_of_order = 1'b0;
+      void'(issue_key(0, random_key(ctx)));
+      wait_idle();
+      read_value(REG_CNT_WALKS, walks_before);
+
+      for (int i = 0; i < NUM_IDS; i++) begin
+        held[i]      = random_key(ctx);
+        held_word[i] = key_desc_word(held[i]);
+        mem_hold[held_word[i]] = 0;
+        void'(issue_key(i % NUM_PORTS, held[i]));
+      end
+      all_read = 1'b0;
+      while (!all_read) begin
+        @(tick);
+        all_read = 1'b1;
+        for (int i = 0; i < NUM_IDS; i++) begin
+          all_read &= reads_of_word.exists(held_word[i]);
+        end
+      end
+
+      // five misses of one key among three others, one every three cycles
+      key = random_key(ctx);
+      expected.push_back(key);
+      for (int i = 0; i < 3; i++) begin
+        expected.push_back(random_key(ctx));
+      end
+      queue = '{key, key, expected[1], key, expected[2], key, expected[3], key};
+      foreach (queue[i]) begin
+        void'(issue_key(i % NUM_PORTS, queue[i], 1'b1, cycle + 2 + 3 * i));
+      end
+      foreach (expected[i]) begin
+        expected_word.push_back(key_desc_word(expected[i]));
+      end
+      wait_cycles(80);
+
+      // every held walk ends; the queued keys read their descriptors in the
+      // order in which their walks start
+      for (int i = 0; i < NUM_IDS; i++) begin
+        mem_hold[held_word[i]] = cycle + 2;
+      end
+      while (!engines_idle()) begin
+        @(tick);
+        foreach (expected_word[k]) begin
+          while (reads_of_word.exists(expected_word[k]) && reads_of_word[expected_word[k]] > seen[k]) begin
+            seen[k]++;
+            started.push_back(k);
+          end
+        end
+      end
+      wait_idle();
+      read_value(REG_CNT_WALKS, walks_after);
+
+      in_order = started.size() == 4;
+      foreach (started[i]) begin
+        in_order &= started[i] == i;
+      end
+      if (!in_order) begin
+        fail($sformatf("queued keys read their descriptors in the order %p, expected '{0, 1, 2, 3} (0 is the key sent five times, first)",
+                       started));
+      end
+      if (reads_of_word[expected_word[0]] != 1) begin
+        fail($sformatf("five waiting misses of one key read its descriptor %0d times, expected one walk",
+                       reads_of_word[expected_word[0]]));
+      end
+      if (walks_after - walks_before != NUM_IDS + 4) begin
+        fail($sformatf("CNT_WALKS grew by %0d for eight held walks and four queued keys, expected %0d",
+                       walks_after - walks_before, NUM_IDS + 4));
+      end
     endtask
 
     // ========================================================================
@@ -2735,6 +2828,174 @@ module atc_tb;
       expect_walk("new key of C after the shootdown", 2, key, random_offset(key.desc, 1'b1), -1, STATUS_OK, 1'b0);
       $display("shootdown: %0d lookups, %0d status reads while busy, latency up to %0d cycles",
                accepted_total, busy_reads, latency_max);
+
+      shootdown_slots();
+      shootdown_queued_walk();
+    endtask
+
+    // A lookup accepted before the command keeps the shootdown busy until
+    // its response is taken: from each place of every response port, while
+    // its walk is held, and from the egress register, while the engine holds
+    // its ready low. The responses ahead of it fill the places below it.
+    static task shootdown_slots();
+      key_t      hits [NUM_PORTS][$];
+      key_t      held;
+      bit [11:0] ctx;
+      bit [11:0] target;
+      bit [43:0] word;
+      bit [31:0] status;
+      bit [15:0] count;
+      int        held_id;
+      int        sweep_wait;
+      int        waited;
+      longint    start;
+
+      ctx         = 12'h6B3;
+      target      = 12'hD4E;
+      mem_latency = 4;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int j = 0; j < PORT_CREDITS; j++) begin
+          hits[p].push_back(new_key(ctx, 9'($urandom), random_desc()));
+          void'(issue_key(p, hits[p][j]));
+        end
+      end
+      wait_idle();
+
+      // a shootdown with nothing in flight gives the time of the sweeps
+      read_value(REG_SD_STATUS, status);
+      count = status[31:16];
+      start = cycle;
+      write_expect(REG_SD_CMD, {20'd0, target});
+      wait_shootdown_done(status);
+      count++;
+      sweep_wait = int'(cycle - start) + 40;
+
+      for (int place = 0; place < PORT_CREDITS; place++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          rsp_mode[p] = 0;
+          void'(issue_key(p, hits[p][0]));
+          wait_cycles(HIT_LATENCY + 8);
+          for (int j = 1; j <= place; j++) begin
+            void'(issue_key(p, hits[p][j]));
+          end
+          held = random_key(ctx);
+          word = key_desc_word(held);
+          mem_hold[word] = 0;
+          held_id = issue_key(p, held);
+          while (!reads_of_word.exists(word)) @(tick);
+
+          write_expect(REG_SD_CMD, {20'd0, target});
+          rsp_mode[p] = 1;
+          wait_cycles(sweep_wait);
+          read_value(REG_SD_STATUS, status);
+          if (!status[0]) begin
+            fail($sformatf("port %0d: shootdown completed while a lookup accepted before it waited for its walk behind %0d responses",
+                           p, place + 1));
+          end
+
+          rsp_mode[p]    = 0;
+          mem_hold[word] = cycle + 2;
+          waited = 0;
+          while (!(s_rsp_valid[p] && outstanding[p].size() == 1)) begin
+            @(tick);
+            waited++;
+            if (waited > 400) begin
+              fatal($sformatf("port %0d: the response of the held lookup was not offered after its walk", p));
+            end
+          end
+          read_value(REG_SD_STATUS, status);
+          if (!status[0]) begin
+            fail($sformatf("port %0d: shootdown completed while the response of a lookup accepted before it waited in the egress register",
+                           p));
+          end
+          rsp_mode[p] = 1;
+          wait_done(held_id);
+          wait_shootdown_done(status);
+          count++;
+          if (status[31:16] != count) begin
+            fail($sformatf("completion count %0d, expected %0d", status[31:16], count));
+          end
+        end
+      end
+      $display("shootdown: %0d shootdowns held by a lookup in each response place and egress register of every port, by cycle %0d",
+               NUM_PORTS * PORT_CREDITS, cycle);
+    endtask
+
+    // Lookups of C accepted after the command are walked from the new
+    // tables, also when they wait behind eight busy walks of which the last
+    // started is a walk of their key from before the command. The new walks
+    // of C fill nothing, so each lookup walks on its own.
+    static task shootdown_queued_walk();
+      key_t      busy [NUM_IDS - 1];
+      bit [43:0] busy_word [NUM_IDS - 1];
+      key_t      key;
+      bit [11:0] ctx_c;
+      bit [43:0] word;
+      bit [31:0] status;
+      int        before_id;
+      int        after_ids [NUM_IDS];
+      bit        all_read;
+
+      ctx_c = 12'h2E9;
+      for (int i = 0; i < NUM_IDS - 1; i++) begin
+        busy[i]      = random_key(12'h6B3);
+        busy_word[i] = key_desc_word(busy[i]);
+        mem_hold[busy_word[i]] = 0;
+        void'(issue_key(i % NUM_PORTS, busy[i]));
+      end
+      all_read = 1'b0;
+      while (!all_read) begin
+        @(tick);
+        all_read = 1'b1;
+        for (int i = 0; i < NUM_IDS - 1; i++) begin
+          all_read &= reads_of_word.exists(busy_word[i]);
+        end
+      end
+      key  = random_key(ctx_c);
+      word = key_desc_word(key);
+      mem_hold[word] = 0;
+      before_id = issue_key(0, key);
+      while (!reads_of_word.exists(word)) @(tick);
+
+      // software rewrites the descriptor, then shoots C down
+      exempt_on     = 1'b1;
+      exempt_ctx    = ctx_c;
+      mem_old_words = mem_words;
+      dual_used     = 1'b1;
+      dual_ctx      = ctx_c;
+      key.desc      = random_desc();
+      table_put_key(ctx_c, key.seg, key.desc);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        foreach (outstanding[p][i]) begin
+          if (outstanding[p][i].ctx == ctx_c) begin
+            outstanding[p][i].alt_ok = 1'b1;
+            outstanding[p][i].alt    = ref_walk(ctx_c, outstanding[p][i].gaddr, 1'b0);
+          end
+        end
+      end
+      write_expect(REG_SD_CMD, {20'd0, ctx_c});
+      for (int i = 0; i < NUM_IDS; i++) begin
+        after_ids[i] = issue_key(i % NUM_PORTS, key, 1'b1, cycle + 2 + 2 * i);
+      end
+      wait_cycles(60);
+
+      // the old walk ends and frees a walk for the new lookups
+      mem_hold[word] = cycle + 2;
+      wait_done(before_id);
+      foreach (after_ids[i]) begin
+        wait_done(after_ids[i]);
+      end
+      for (int i = 0; i < NUM_IDS - 1; i++) begin
+        mem_hold[busy_word[i]] = cycle + 2;
+      end
+      wait_idle();
+      wait_shootdown_done(status);
+      exempt_on = 1'b0;
+      dual_used = 1'b0;
+      if (reads_of_word[word] != 1 + NUM_IDS) begin
+        fail($sformatf("%0d lookups of C accepted after the command read its descriptor %0d times, expected a walk each",
+                       NUM_IDS, reads_of_word[word] - 1));
+      end
     endtask
 
     // ========================================================================
@@ -3081,6 +3342,140 @@ module atc_tb;
         write_expect(REG_CTX_BASE_LO, data, RESP_OKAY, 4'hF, i % 3);
         read_expect(REG_CTX_BASE_LO, data);
       end
+
+      // a write offered while a read is in progress waits for the read's
+      // response, in every order of its address and data
+      value = data;
+      for (int i = 0; i < 6; i++) begin
+        data = $urandom & 32'hFFFF_8000;
+        csr_read_then_write(REG_CTX_BASE_LO, REG_CTX_BASE_LO, data, i % 3, i / 3 * 4, rdata, rresp, bresp);
+        if (rresp != RESP_OKAY || bresp != RESP_OKAY || rdata != value) begin
+          fail($sformatf("read 0x%08h (response %0d) before a write offered during it (response %0d), expected 0x%08h",
+                         rdata, rresp, bresp, value));
+        end
+        read_expect(REG_CTX_BASE_LO, data);
+        value = data;
+      end
+    endtask
+
+    // The read is offered first. Its address taken, the write address and
+    // data are offered in the given order and held until taken, while the
+    // read response is taken after r_delay slots.
+    static task csr_read_then_write(input bit [11:0] raddr, input bit [11:0] waddr, input bit [31:0] wdata,
+                                    input int order, input int r_delay,
+                                    output bit [31:0] rdata, output bit [1:0] rresp, output bit [1:0] bresp);
+      bit ar_done;
+      bit r_done;
+      bit aw_done;
+      bit w_done;
+      bit b_done;
+      bit ar_fire;
+      bit r_fire;
+      bit aw_fire;
+      bit w_fire;
+      bit b_fire;
+      int aw_wait;
+      int w_wait;
+      int r_wait;
+      int slots;
+
+      wait (csr_requests.size() == 0 && !axi_busy);
+      axi_busy = 1'b1;
+      csr_align();
+      ar_done = 1'b0;
+      r_done  = 1'b0;
+      aw_done = 1'b0;
+      w_done  = 1'b0;
+      b_done  = 1'b0;
+      aw_wait = (order == 2) ? 2 : 0;
+      w_wait  = (order == 1) ? 2 : 0;
+      r_wait  = r_delay;
+      rdata   = '0;
+      rresp   = 2'b11;
+      bresp   = 2'b11;
+      slots   = 0;
+
+      while (!(r_done && b_done)) begin
+        if (!ar_done) begin
+          next_csr_arvalid = 1'b1;
+          next_csr_araddr  = raddr;
+        end
+        if (ar_done && !aw_done) begin
+          if (aw_wait > 0) begin
+            aw_wait--;
+          end else begin
+            next_csr_awvalid = 1'b1;
+            next_csr_awaddr  = waddr;
+          end
+        end
+        if (ar_done && !w_done) begin
+          if (w_wait > 0) begin
+            w_wait--;
+          end else begin
+            next_csr_wvalid = 1'b1;
+            next_csr_wdata  = wdata;
+            next_csr_wstrb  = 4'hF;
+          end
+        end
+        if (!r_done) begin
+          if (csr_rvalid && r_wait > 0) begin
+            r_wait--;
+            next_csr_rready = 1'b0;
+          end else begin
+            next_csr_rready = 1'b1;
+          end
+        end
+        next_csr_bready = aw_done && w_done && !b_done;
+
+        ar_fire = next_csr_arvalid && csr_arready && !ar_done;
+        aw_fire = next_csr_awvalid && csr_awready && !aw_done;
+        w_fire  = next_csr_wvalid && csr_wready && !w_done;
+        r_fire  = csr_rvalid && next_csr_rready && ar_done && !r_done;
+        b_fire  = csr_bvalid && next_csr_bready;
+        if (r_fire) begin
+          rdata = csr_rdata;
+          rresp = csr_rresp;
+        end
+        if (b_fire) begin
+          bresp = csr_bresp;
+        end
+        if ((aw_fire || w_fire) && !r_done) begin
+          fail($sformatf("write %s to 0x%03h taken at edge %0d while the read of 0x%03h was in progress",
+                         aw_fire ? "address" : "data", waddr, cycle + 1, raddr));
+        end
+        if (csr_bvalid && !(aw_done && w_done)) begin
+          fail($sformatf("csr_bvalid high at edge %0d before the write to 0x%03h was complete", cycle + 1, waddr));
+        end
+        csr_slot();
+
+        if (ar_fire) begin
+          ar_done          = 1'b1;
+          next_csr_arvalid = 1'b0;
+        end
+        if (aw_fire) begin
+          aw_done          = 1'b1;
+          next_csr_awvalid = 1'b0;
+        end
+        if (w_fire) begin
+          w_done          = 1'b1;
+          next_csr_wvalid = 1'b0;
+        end
+        if (r_fire) begin
+          r_done          = 1'b1;
+          next_csr_rready = 1'b0;
+        end
+        if (b_fire) begin
+          b_done          = 1'b1;
+          next_csr_bready = 1'b0;
+        end
+        slots++;
+        if (slots > CSR_TIMEOUT) begin
+          fatal($sformatf("read of 0x%03h and write to 0x%03h not finished after %0d clk_csr cycles", raddr, waddr, CSR_TIMEOUT));
+        end
+      end
+      next_csr_bready = 1'b0;
+      next_csr_rready = 1'b0;
+      axi_busy        = 1'b0;
     endtask
 
     // ========================================================================
@@ -3092,6 +3487,8 @@ module atc_tb;
       bit [11:0] ctx;
       longint    accepted_before;
       longint    stall_start;
+      longint    served_before [NUM_PORTS];
+      longint    watchdog_saved;
       int        held;
       int        served;
 
@@ -3159,6 +3556,28 @@ module atc_tb;
       if (accepted_port[0] - accepted_before != 24) begin
         fail($sformatf("port 0 took %0d of its 24 lookups", accepted_port[0] - accepted_before));
       end
+
+      // Every engine sends hits to its own bank, one a cycle, with fresh keys
+      // among them, so all four banks and the walker ask for the two
+      // pipelines. Every lookup must still be answered within the watchdog.
+      watchdog_saved = tag_watchdog;
+      tag_watchdog   = 600;
+      served_before  = responses_port;
+      latency_max    = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        gen_keys[p]          = bank_keys[p];
+        gen_idle_permille[p] = 0;
+      end
+      gen_fresh_permille = 10;
+      generators(1'b1);
+      wait_cycles(2000);
+      generators(1'b0);
+      wait_idle();
+      gen_fresh_permille = 0;
+      tag_watchdog       = watchdog_saved;
+      $display("backpressure: all banks at the full rate, %0d %0d %0d %0d lookups served on engines 0 to 3, latency up to %0d cycles",
+               responses_port[0] - served_before[0], responses_port[1] - served_before[1],
+               responses_port[2] - served_before[2], responses_port[3] - served_before[3], latency_max);
 
       // random stalls on every response port
       for (int p = 0; p < NUM_PORTS; p++) begin
