@@ -51,16 +51,6 @@ name = "clk_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# the scan ports are timed on clk_core in functional mode too, with the
-# budget of the other north-edge ports, so that no register pin is untimed
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
 # scan chain ends are timed in functional mode too, on clk_core
 [[timing.port]]
 name = "scan_*"
