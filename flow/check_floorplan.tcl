@@ -235,17 +235,23 @@ verdict pins:engine_order $in_order "south edge, west to east: $order"
 # Layers of the supply and the signals
 # ----------------------------------------------------------------------------
 
+# The signal wiring is read from the DEF's NETS section, since the database's
+# wires give no shapes to a script.
+set upper_layers [lrange $layer_order [expr {[lsearch $layer_order $signal_layer_top] + 1}] end]
 set upper_signal 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > [lsearch $layer_order $signal_layer_top]} {
-      incr upper_signal
-    }
+set channel [open $::env(DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {(?:ROUTED|NEW) (\S+)} $line -> layer] && $layer in $upper_layers} {
+    incr upper_signal
   }
 }
+close $channel
 verdict layers:signals [expr {$upper_signal == 0}] "$upper_signal signal shapes above $signal_layer_top"
 
 set supply_seen {}
@@ -305,30 +311,34 @@ foreach inst $cells {
 verdict scan:flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain without scan"
 verdict scan:enable [expr {$enable_open == 0 && $input_open == 0}] "$enable_open scan enables and $input_open scan inputs not joined"
 
-# Loads behind the buffers on a net, as instance and pin, with the ports.
-proc loads_behind_buffers {net} {
+# Loads behind the buffers and inverters on a net, as instance, pin and
+# whether an odd number of inverters lies between, with the ports.
+proc loads_behind_buffers {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[loads_behind_buffers [$output getNet]]
+          lappend loads {*}[loads_behind_buffers [$output getNet] $parity]
         }
       }
     } else {
-      lappend loads [list $inst [[$iterm getMTerm] getName]]
+      lappend loads [list $inst [[$iterm getMTerm] getName] $inverted]
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend loads [list port [$bterm getName]]
+    lappend loads [list port [$bterm getName] $inverted]
   }
   return $loads
 }
 
 # Each chain is walked from its scan input, one scan input (or lockup latch)
-# after the other, to the scan output.
+# after the other, to the scan output. Repair may put an inverter pair in
+# front of a scan input, which keeps the chain.
 set chain_heads 0
 set chain_lengths {}
 set chain_faults {}
@@ -344,7 +354,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   while {$ended eq ""} {
     set next {}
     foreach load [loads_behind_buffers $net] {
-      lassign $load inst pin
+      lassign $load inst pin inverted
+      if {$inverted} continue
       if {$inst eq "port" && $pin eq "scan_out\[$chain\]"} { set ended $pin }
       if {$inst ne "port" && ($pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]]))} {
         lappend next $inst

@@ -133,7 +133,7 @@ check-floorplan-cases: $(PLACED_DEF)
 # Routed layout: pictures, checks, feed points
 # ----------------------------------------------------------------------------
 
-.PHONY: layout-image-routed congestion-image check-final power-sources signoff signoff-timing
+.PHONY: layout-image-routed congestion-image check-final check-final-cases power-sources signoff signoff-timing
 
 layout-image-routed: $(FINAL_DIR)/atc.def
 	@mkdir -p $(REPORT_DIR)
@@ -150,6 +150,14 @@ check-final: $(FINAL_DIR)/atc.def
 	@mkdir -p $(REPORT_DIR)
 	DEF=$< $(VIEWER) flow/check_floorplan.tcl > $(REPORT_DIR)/check_final.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN) |floorplan check' $(REPORT_DIR)/check_final.txt; exit $$status
+
+# The check of the final layout must fail on a signal wire above M7.
+check-final-cases: $(FINAL_DIR)/atc.def
+	@mkdir -p $(REPORT_DIR)
+	sed -f tests/cases/final_signal_on_m8.sed $< > $(REPORT_DIR)/case_signal_on_m8.def
+	DEF=$(REPORT_DIR)/case_signal_on_m8.def $(VIEWER) flow/check_floorplan.tcl \
+	  > $(REPORT_DIR)/case_signal_on_m8.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL' $(REPORT_DIR)/case_signal_on_m8.txt
 
 # The feed points for the drop analysis, to be pasted into the sign-off
 # configuration whenever the outline changes.
