@@ -313,3 +313,23 @@ each review rule removed in turn gives its failing case, and both models pass
 with all rules. A parity error in a cached descriptor cannot be produced from
 the ports, so the bench covers only a fetched descriptor's parity error; the
 two model cases that need one are not run in the bench.
+
+7 RTL freeze and outline
+========================
+
+The RTL is frozen at commit 2532ee8, the last RTL change before the first
+whole sign-off of two pipelines; from then on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit. The outline
+is frozen with it. It comes from the placed design at 50% starting
+utilization (standard cells with scan flops plus the macros), as listed
+below.
+
+=========  ==========  ===========  ============
+Outline    Width (um)  Height (um)  Area (um2)
+=========  ==========  ===========  ============
+Die        294.84      211.68       62,411.7
+Core       290.52      207.36       60,242.2
+=========  ==========  ===========  ============
+
+The core is 1.401 times as wide as it is high, with 2.16 um between core and
+die on every side.
