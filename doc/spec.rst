@@ -317,9 +317,9 @@ two model cases that need one are not run in the bench.
 7 RTL freeze and outline
 ========================
 
-The RTL is frozen at commit 2532ee8, the last RTL change before the first
-whole sign-off of two pipelines; from then on an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit. The outline
+The RTL is frozen at commit 2532ee8, after the faults found by the first runs
+of the testbench were mended. From then on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. The outline
 is frozen with it. It comes from the placed design at 50% starting
 utilization (standard cells with scan flops plus the macros), as listed
 below.
