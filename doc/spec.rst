@@ -286,7 +286,7 @@ still sustain 1.976.
 
 The testbench is self-checking against a SystemVerilog reference model of the
 translation, written from the interface specification. Its runs are listed
-below; each ends with BENCH PASS and all ten take about 11 s in Verilator.
+below; each ends with BENCH PASS and all eleven take about 17 s in Verilator.
 
 ================  =============================================================
 Run               Checks
@@ -306,6 +306,8 @@ reset             Each reset alone in mid-traffic, after odd and even command
 csr               Every register, SLVERR cases, write address and data orders
 backpressure      Engine 0 not ready for 1,000 cycles while engines 1 to 3 hit
 passthrough       Streaming through a core reset, latency of every word
+replacement       Pseudo-LRU victims in every set of every bank, the cache and
+                  counters empty after a core reset, root-pointer sets
 ================  =============================================================
 
 The message and bank-pipeline protocols are model-checked (``make model``):

@@ -32,10 +32,10 @@ step() {
 
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/atc.toml --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function"
+step function signoff run signoff/atc.toml --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
 
 # ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
