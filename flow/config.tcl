@@ -107,7 +107,10 @@ set scan_main_clock   clk_core
 set scan_lockup_cell  DLLx1_ASAP7_75t_R
 set scan_port_buffer  BUFx2_ASAP7_75t_R
 
-# The reset pipes' first stages take a port straight in, so no chain ends there.
+# A chain ends on a flop with a synchronous reset, so that its scan output is
+# known after reset, and never on a reset pipe, whose first stage takes a port
+# straight in.
+set scan_end_prefer   {*$_SDFF_* *$_SDFFE_* *$_SDFFCE_*}
 set scan_end_avoid    {u_core_reset.* u_csr_reset.*}
 
 # ----------------------------------------------------------------------------

@@ -142,19 +142,28 @@ proc place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
-# A chain must not end on a flop that the crossings check would take for the
-# first stage of a synchronizer, so such a flop moves one place up.
-proc avoid_end {members} {
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# A chain ends on a flop that the reset clears, so that its scan output is
+# known once the reset has acted in functional mode, and never on a reset
+# pipe flop, which the crossings check would take for the first stage of a
+# synchronizer. The nearest such flop from the end moves to the end; failing
+# that, the nearest flop that is not a reset pipe's.
+proc choose_end {members} {
   set last [expr {[llength $members] - 1}]
-  while {$last > 0} {
-    set name [[lindex $members $last] getName]
-    set bad 0
-    foreach pattern $::scan_end_avoid {
-      if {[string match $pattern $name]} { set bad 1 }
+  foreach wanted [list $::scan_end_prefer *] {
+    for {set index $last} {$index >= 0} {incr index -1} {
+      set name [[lindex $members $index] getName]
+      if {[matches $name $wanted] && ![matches $name $::scan_end_avoid]} {
+        set chosen [lindex $members $index]
+        return [concat [lreplace $members $index $index] [list $chosen]]
+      }
     }
-    if {!$bad} break
-    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
-    incr last -1
   }
   return $members
 }
@@ -172,7 +181,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend members {*}[lrange $core_flops $start [expr {$start + $length - 1}]]
   incr start $length
-  set members [avoid_end $members]
+  set members [choose_end $members]
 
   set previous [$block findNet "scan_in\[$chain\]"]
   set previous_clock ""
