@@ -183,27 +183,44 @@ columns of cuts, 0.37 um across. The missing port budgets went into the
 sign-off configuration, and the two CSR address bits, which the interface
 specification ignores, under [[allow]].
 
-The figures of the whole run and of the timing run on the next layout are
+The figures of the whole run, of the timing run on the next layout, and
+of the timing run on the layout with the margin and the stack fixes are
 given below.
 
-=========================  ============  ============
-Figure                     Whole run     Timing run
-=========================  ============  ============
-Setup, func SS (ps)        +26.1         -3.6
-Hold, FF (ps)              +5.1          +2.9
-Scan enable slew (ps)      452           within 320
-Cells placed               106,891       108,998
-Cell area (um2)            16,241        16,437
-=========================  ============  ============
+=========================  ============  ============  ============
+Figure                     Whole run     Timing run    Timing run,
+                                                       fixes
+=========================  ============  ============  ============
+Setup, func SS (ps)        +26.1         -3.6          +62.4
+Hold, FF (ps)              +5.1          +2.9          +4.9
+Scan enable slew (ps)      452           within 320    within 320
+Cells placed               106,891       108,998       109,735
+Cell area (um2)            16,241        16,437        16,422
+=========================  ============  ============  ============
+
+3.1 Project checks
+------------------
+
+The project's own checks were then run on the routed layout. The shift
+simulation passed on all 16 chains, and the SLVT share was 8.1% (limit
+32%). The four-state check of the routed netlist found scan_out unknown
+after reset on the four chains that ended on data flops, which have no
+reset:
+
+.. code-block:: text
+
+    fourstate: scan_out unknown (1x1xx1111111111x) at core cycle 6
+    FOURSTATE FAIL: 1 control outputs unknown after reset
+
+Every chain now ends on the flop with a synchronous reset nearest its end,
+and the check passed on the next layout, as did the shift simulation.
 
 4. Not checked
 ==============
 
-- The scan shift was not simulated in this run; the chains were only
-  walked by the floorplan check. The project's own checks were not run
-  beside the sign-off.
-- The fixes of the route margin and the M7 stacks wait for the next timing
-  and whole runs.
+- The project's own checks were run on later layouts than the whole run.
+- The M7 stack fix, the port budgets and the CSR address bits wait for the
+  next whole run.
 - The drop analysis rests on bump points 50 um apart that the chip has not
   fixed yet.
 - The SRAM timing rests on a typical view, so every SRAM figure is an
