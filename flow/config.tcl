@@ -31,6 +31,10 @@ set liberty_releases    {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.g
 # Core area = (cells with scan flops + SRAMs) / utilization, width = 1.4 x height.
 set core_utilization    0.50
 set core_aspect         1.4
+
+# The outline frozen with the RTL (core width and height, um), which the
+# utilization and aspect above gave on the placed design.
+set core_size           {290.52 207.36}
 set sram_area           15530
 set core_margin         2.16
 

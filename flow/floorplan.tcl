@@ -25,11 +25,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Rounded up to 1.08 um, a whole number of rows and of sites.
+# Rounded up to 1.08 um, a whole number of rows and of sites. Once the
+# outline is frozen, its core size is taken as given.
 set grid        1.08
-set core_area   [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $grid) * $grid}]
-set core_width  [expr {ceil($core_aspect * $core_height / $grid) * $grid}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area   [expr {($cell_area + $sram_area) / $core_utilization}]
+  set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $grid) * $grid}]
+  set core_width  [expr {ceil($core_aspect * $core_height / $grid) * $grid}]
+}
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
