@@ -35,9 +35,28 @@ lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 
 # reference
-gatesyn ref --top "$top" "${lib_args[@]}" -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${files[@]}" \
-  > "$work/ref.log" 2>&1
-cp "$netlist" "$work/in/net.v"
+# The scan outputs come from the stitched chains, which the RTL lacks, so they
+# are taken off both sides; scan_en is held at 0 below.
+gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
+  --findings "$work/in/findings.txt" "${files[@]}" > "$work/ref.log" 2>&1
+python3 - "$netlist" "$work/in/net.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+start = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\(", text)
+if not start:
+    sys.exit(f"no module {top} in {source}")
+header_end = text.index(");", start.end())
+header = text[start.end():header_end]
+ports = [port.strip() for port in header.split(",")]
+kept = [port for port in ports if not re.fullmatch(r"\\?scan_out(\[\d+\])?\s*", port)]
+body_end = text.index("endmodule", header_end)
+body = text[header_end:body_end]
+body, count = re.subn(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", body)
+if count != 1 or len(kept) == len(ports):
+    sys.exit(f"scan_out not found as one output port of {top}")
+open(target, "w").write(text[:start.end()] + ", ".join(kept) + body + text[body_end:])
+PY
 hints=""
 if [[ -n "$stages" ]]; then
   rm -rf "$work/in/stages"
