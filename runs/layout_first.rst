@@ -225,3 +225,40 @@ and the check passed on the next layout, as did the shift simulation.
   fixed yet.
 - The SRAM timing rests on a typical view, so every SRAM figure is an
   estimate.
+
+5. Second whole run
+===================
+
+The whole sign-off ran again on the layout with the sign-off fixes, the
+scan chains ending on reset flops and the frozen outline (built at commit
+c917e4b, RTL of commit 2532ee8). The lines of its report that had finished
+when this record was written are below.
+
+.. code-block:: text
+
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  crossings    2 of 2 items passed, 189 s
+    PASS  placement    4 of 4 items passed, 300 s
+    PASS  equiv        6 of 6 items passed, 348 s
+    PASS  grid         7 of 7 items passed, 484 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  coverage     3 of 3 items passed, 774 s
+    PASS  bench        15 of 15 items passed, 887 s
+    PASS  rtl          6 of 6 items passed, 1100 s
+    PASS  macros       15 of 15 items passed, 1297 s
+    PASS  slack        36 of 36 items passed, 1482 s
+    FAIL  ir           0 of 3 items passed, 1595 s
+            fail drop/VDD: 22.68 % (at most 3), 159 mV at g_bank[1].u_bank.g_tag[0].u_tag.u_macro (53.96, 198.72)
+            fail drop/VSS: 19.521 % (at most 3), 137 mV at g_bank[1].u_bank.g_desc[0].u_desc.u_macro (10.52, 167.424)
+    PASS  clocks       16 of 16 items passed, 4135 s
+
+Power, gatesim and the first run's pending rows for them failed only because
+those rows no longer had anything under them, and were removed. The drop is
+the one miss: the worst points lie on the SRAMs of the north-west bank, which
+the grid feeds only through their own via stacks from the M9 straps, since the
+M8 straps stop short of every macro. The drop analysis was fed from bump
+points 50 um apart on the M9 straps. DRC, routing, goals and the remaining
+checks had not finished when this record was written, so they are not
+reported here.
