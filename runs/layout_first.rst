@@ -253,12 +253,15 @@ when this record was written are below.
             fail drop/VDD: 22.68 % (at most 3), 159 mV at g_bank[1].u_bank.g_tag[0].u_tag.u_macro (53.96, 198.72)
             fail drop/VSS: 19.521 % (at most 3), 137 mV at g_bank[1].u_bank.g_desc[0].u_desc.u_macro (10.52, 167.424)
     PASS  clocks       16 of 16 items passed, 4135 s
+    FAIL  drc          3 of 4 items passed, 4608 s
+            fail pending/rule/M7.W.2: nothing fails under the pending row atc:drc:rule/M7.W.2: remove the row
 
-Power, gatesim and the first run's pending rows for them failed only because
-those rows no longer had anything under them, and were removed. The drop is
+Power, gatesim and DRC failed only on the first run's pending rows, which no
+longer had anything under them, and were removed: the four-column stacks
+cleared rule M7.W.2. The drop is
 the one miss: the worst points lie on the SRAMs of the north-west bank, which
 the grid feeds only through their own via stacks from the M9 straps, since the
 M8 straps stop short of every macro. The drop analysis was fed from bump
-points 50 um apart on the M9 straps. DRC, routing, goals and the remaining
-checks had not finished when this record was written, so they are not
-reported here.
+points 50 um apart on the M9 straps. Routing, goals and the remaining checks
+had not finished when this record was written, so they are not reported
+here.
