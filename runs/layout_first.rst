@@ -262,6 +262,14 @@ cleared rule M7.W.2. The drop is
 the one miss: the worst points lie on the SRAMs of the north-west bank, which
 the grid feeds only through their own via stacks from the M9 straps, since the
 M8 straps stop short of every macro. The drop analysis was fed from bump
-points 50 um apart on the M9 straps. Routing, goals and the remaining checks
-had not finished when this record was written, so they are not reported
-here.
+points 50 um apart on the M9 straps. The run ended as below; goals and
+record failed only on stale pending rows, and the run's figures went into
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  routing      6 of 6 items passed, 4825 s
+    PASS  mutants      2 of 2 items passed, 5079 s
+    figures: synth_cells=86539 die_area_um2=62412 core_area_um2=60242 cell_area_um2=16415
+      power_mw=138.48 setup_slack_ns=0.055762 hold_slack_ns=0.004913 sustained_rate_ratio=1.0783
+    SIGNOFF FAIL atc (not signed off): 23 passed; failed: gatesim, power, ir, drc, goals, record
