@@ -77,7 +77,7 @@ DR-14  The macros have 1,836 inputs, not 3,500,    Minor     Carry-save split of
 =====  ==========================================  ========  ==========================================  ==========================================
 
 2 Second reading of the plan
-==========================
+============================
 
 A second reading of the plan, by reading alone with nothing run, gave the four
 cases below. Each was checked against the design as built: the design replays no

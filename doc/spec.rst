@@ -34,7 +34,7 @@ atc_req_xbar        1      Round-robin arbiter per bank over the four ports
 atc_bank            4      Tag read and compare, pseudo-LRU, descriptor read, parity
                            check, fill path, shootdown sweep, miss queue
 atc_dist_pool       1      Grants distribution pipelines to bank hits and walker results
-atc_dist_pipe       2 to 4 Block index, limit check, reciprocal multiply, remainder,
+atc_dist_pipe       2      Block index, limit check, reciprocal multiply, remainder,
                            node and node-local address
 atc_rsp_xbar        1      Routes pipeline results to the response port of the request
 atc_rsp_port        4      Response slots written by every pipeline in one cycle,

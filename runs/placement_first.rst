@@ -1,6 +1,6 @@
-===============================
+=================================
 First placement of the full block
-===============================
+=================================
 
 The whole block was taken from synthesis through detailed placement, with
 the flow's own floorplan, power grid and scan flop swap, and timed at the
