@@ -273,3 +273,40 @@ record failed only on stale pending rows, and the run's figures went into
     figures: synth_cells=86539 die_area_um2=62412 core_area_um2=60242 cell_area_um2=16415
       power_mw=138.48 setup_slack_ns=0.055762 hold_slack_ns=0.004913 sustained_rate_ratio=1.0783
     SIGNOFF FAIL atc (not signed off): 23 passed; failed: gatesim, power, ir, drc, goals, record
+
+6. Static drop
+==============
+
+The drop is not spread over the core: standard cells away from the macros
+drop 6 to 15 mV (1 to 2%), and the worst points are the tag macros of banks
+0 and 1 (149 to 159 mV). The largest current in the grid, 14.9 mA, runs
+along the VDD M9 strap at x = 53.46 um over the inner macro column of bank 0,
+for about 35 um from the last M8 tie above the macros:
+
+.. code-block:: text
+
+    M9 (53.46, 49.75) - M9 (53.46, 50.55)   0.01487 A
+    M9 (53.46, 50.55) - M9 (53.46, 51.35)   0.01487 A
+
+No bump point lies on that strap (the nearest VDD bump is at x = 64.66 um, its
+16 um pad covering the straps from 56.66 to 72.66 um), and the M8 straps stop
+short of every macro, so the strap is fed only from its ends. M9 has
+0.4 ohm a square in the sign-off's rules, 0.25 ohm/um on a 1.6 um strap.
+
+A trial let the M8 straps cross the macros, cut only around the macros' own
+M8 via pads that reach a strap's edge, and joined to every pad inside a
+strap. The router found no marker, but the drop fell only a little, since
+an M8 strap meets an M9 strap over a macro only where a macro stack happens
+to lie inside it:
+
+==========  ===========  ===========
+Net         Straps stop  Straps cross
+            at macros    macros
+==========  ===========  ===========
+VDD         22.68%       21.22%
+VSS         19.52%       16.17%
+==========  ===========  ===========
+
+The trial was not kept. The grid over the macro columns needs ties of its
+own: M8 to M9 vias where the M8 straps cross the M9 straps over the macros,
+or M9 straps placed on the macro columns so that a bump feeds them.

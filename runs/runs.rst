@@ -21,9 +21,9 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `placement_first`_ (3fe090a)   placed           -3.4       -4.8       -4.8      0.100     --     17,533
 `layout_first`_ (4 pipes)      global route     +12.1      0.0        +10.4     0         39     --
 `layout_first`_ (2 pipes)      sign-off         +26.1      0.0        +5.1      0         0      16,241
-`layout_first`_ (c917e4b)      sign-off         +55.8      0.0        +4.9      0         0      16,415
 `layout_first`_ (slew fix)     sign-off timing  -3.6       -3.6       +2.9      0         0      16,437
 `layout_first`_ (margins)      sign-off timing  +62.4      0.0        +4.9      0         0      16,422
+`layout_first`_ (c917e4b)      sign-off         +55.8      0.0        +4.9      0         0      16,415
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
