@@ -32,9 +32,10 @@ DR-3   A lookup matches way 2, a fill of another   Serious   Tag reads held from
        that key's translation with OK status                 read its descriptor becomes a miss,
                                                              because a hit can wait for its pool grant
 DR-4   A parity invalidation of way 0 writes back  Serious   Valid bits in flops; only fills write tag   make model (DR4_TAG_REREAD); fillrace run
-       a word read before a fill of way 1, so the            words, one at a time per bank, each from    (two fills into one tag word); model cases
-       tag of KB points at the descriptor of KC              its own re-read                             4 and 5, whose parity error must be forced
-                                                                                                         into a descriptor macro: pending
+       a word read before a fill of way 1, so the            words, one at a time per bank, each from    (two fills into one tag word); parity run,
+       tag of KB points at the descriptor of KC              its own re-read                             model cases 4 and 5 with a bit flipped in
+                                                                                                         the stored descriptor (``make bench`` and
+                                                                                                         ``make bench-sim`` only, not sign-off)
 DR-5   From reset or after a shootdown, misses on  Serious   Eight walks with separate parked entries;   coldstart run; make model (DR5_FILL_PATH);
        four ports fill the miss queue, each bank             a fill path with its own re-read and        model cases 6 and 7
        holds a miss after its tag read, fills                priority at the macros; a walk freed only

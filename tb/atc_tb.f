@@ -22,3 +22,4 @@ rtl/models/fakeram_256x64.sv
 tb/models/icg_cell.sv
 tb/atc_ref_pkg.sv
 tb/atc_tb.sv
+tb/atc_tb_inject.sv

@@ -507,6 +507,16 @@ module atc_tb;
   bit [PT_WIDTH-1:0] pt_probe_data = '0;
   int         pt_probe_latency = -1;
 
+  // descriptor macro bit flips, made by atc_tb_inject when it is bound
+  int         inject_bank   = 0;
+  int         inject_macro  = 0;
+  int         inject_word   = 0;
+  int         inject_bit    = 0;
+  int         inject_asked  = 0;
+  int         inject_done   = 0;
+  int         parity_at_fill_write    = 0;
+  int         parity_after_fill_write = 0;
+
   // samples of the outputs at the falling edge
   bit         s_req_ready [NUM_PORTS];
   bit         s_rsp_valid [NUM_PORTS];
@@ -2253,8 +2263,8 @@ module atc_tb;
       exp_walks += 7;
       exp_faults += 7;
 
-      // parity errors in a fetched descriptor; a parity error in a cached
-      // descriptor cannot be made from the ports, so it is not covered here
+      // parity errors in a fetched descriptor (the parity run covers a
+      // cached one)
       desc = build_desc(1'b1, 25'd100, 36'h5, 4'h1, 5'd0, 13'd2, 16'h2);
       desc[17] = ~desc[17];
       key = new_key(ctx_a, 9'h0E0, desc);
@@ -2374,6 +2384,255 @@ module atc_tb;
         rsp_mode[p] = 1;
       end
       $display("faults: %0d table reads, latency %0d to %0d cycles", mem_reads, latency_min, latency_max);
+    endtask
+
+    // ========================================================================
+    // Run: parity errors in cached descriptors
+    // ========================================================================
+
+    // Flips one bit of the descriptor of (set, way) in a bank's macro
+    static task flip_desc_bit(input bit [1:0] bank, input bit [6:0] set, input bit [1:0] way, input int position);
+      inject_bank  = bank;
+      inject_macro = way[1];
+      inject_word  = {set, way[0]};
+      inject_bit   = position;
+      inject_asked++;
+      wait_cycles(2);
+      if (inject_done != inject_asked) begin
+        fatal("no descriptor macro can be reached: the bench was built without atc_tb_inject.sv (build it from tb/atc_tb.f)");
+      end
+    endtask
+
+    // Holds the descriptor read of a walk of the key, starts the walk and
+    // gives the edge at which the held read is released.
+    static task held_walk(input int p, input key_t key, input int hold, output longint release_at);
+      int reads_before;
+      reads_before = desc_reads(key);
+      mem_hold[key_desc_word(key)] = 0;
+      void'(issue_key(p, key));
+      while (desc_reads(key) == reads_before) @(tick);
+      release_at = cycle + hold;
+      mem_hold[key_desc_word(key)] = release_at;
+    endtask
+
+    // Hits to the three other banks on ports 0 to 2 keep both pipelines
+    // busy, so that a hit of the bank under test waits for its grant.
+    static function void pool_traffic(bit on, bit [1:0] bank, key_t busy_keys [$]);
+      for (int p = 0; p < NUM_PORTS - 1; p++) begin
+        gen_keys[p].delete();
+        foreach (busy_keys[i]) begin
+          if (key_bank(busy_keys[i].ctx, busy_keys[i].seg) != bank) begin
+            gen_keys[p].push_back(busy_keys[i]);
+          end
+        end
+        gen_idle_permille[p] = 0;
+        gen_on[p] = on;
+      end
+    endfunction
+
+    // Model case 5: KA in way 0 has a bad descriptor, and a fill of KB takes
+    // way 1 of the same tag word while a lookup of KA reads its descriptor.
+    // KA must be walked and KB must stay cached.
+    static task parity_case5(input bit [11:0] ctx, input bit [8:0] index, input int offset, input bit busy,
+                             input key_t busy_keys [$], input int position, inout int counts [3],
+                             output bit reached);
+      key_t   ka;
+      key_t   kb;
+      int     reads_ka;
+      int     reads_kb;
+      int     seen_before;
+      int     id;
+      longint generated;
+      longint release_at;
+      string  what;
+
+      what = $sformatf("case 5, bank %0d set %0d, KA %0d cycles from the release of KB", index[1:0], index[8:2], offset);
+      if (busy) begin
+        what = {what, " with the pool busy"};
+      end
+      ka = new_key(ctx, index, random_desc());
+      kb = new_key(ctx, index, random_desc());
+      expect_walk({what, ": walk of KA"}, 3, ka, random_offset(ka.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      flip_desc_bit(index[1:0], index[8:2], 2'd0, position);
+      reads_ka    = desc_reads(ka);
+      reads_kb    = desc_reads(kb);
+      seen_before = parity_at_fill_write;
+
+      generated = accepted_port[0] + accepted_port[1] + accepted_port[2];
+      pool_traffic(busy, index[1:0], busy_keys);
+      held_walk(3, kb, 60, release_at);
+      id = issue_key(3, ka, 1'b1, release_at + longint'(offset));
+      while (desc_reads(ka) == reads_ka && !done_latency.exists(id)) @(tick);
+      pool_traffic(1'b0, index[1:0], busy_keys);
+      wait_idle();
+      counts[0] += int'(accepted_port[0] + accepted_port[1] + accepted_port[2] - generated);
+
+      reached = parity_at_fill_write != seen_before;
+      if (desc_reads(ka) - reads_ka != 1 || desc_reads(kb) - reads_kb != 1) begin
+        fail($sformatf("%s: KA read its descriptor %0d times and KB %0d times, expected one walk each", what,
+                       desc_reads(ka) - reads_ka, desc_reads(kb) - reads_kb));
+      end
+      expect_walk({what, ": KB after the parity error"}, 3, kb, random_offset(kb.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      expect_walk({what, ": KA after its walk"}, 3, ka, random_offset(ka.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      counts[0] += 2;
+      counts[1] += 3;
+      counts[2] += 3;
+    endtask
+
+    // Model case 4: KA, KB, KD and KE fill ways 0 to 3 and hits of KA and
+    // KD leave way 1 as the victim. A lookup of KA, whose descriptor is bad,
+    // reads the tag word {KA, KB}, and a fill of KC replaces KB. Where the
+    // parity error is recorded after that write, KD and KE must still hit and
+    // KB must miss and get its own translation. KA and KC hit in every pass.
+    static task parity_case4(input bit [11:0] ctx, input bit [8:0] index, input int offset, input bit busy,
+                             input key_t busy_keys [$], input int position, inout int counts [3],
+                             output bit reached);
+      key_t   ka;
+      key_t   kb;
+      key_t   kc;
+      key_t   kd;
+      key_t   ke;
+      int     reads_ka;
+      int     seen_before;
+      int     id;
+      longint generated;
+      longint release_at;
+      string  what;
+
+      what = $sformatf("case 4, bank %0d set %0d, KA %0d cycles from the release of KC", index[1:0], index[8:2], offset);
+      if (busy) begin
+        what = {what, " with the pool busy"};
+      end
+      ka = new_key(ctx, index, random_desc());
+      kb = new_key(ctx, index, random_desc());
+      kd = new_key(ctx, index, random_desc());
+      ke = new_key(ctx, index, random_desc());
+      kc = new_key(ctx, index, random_desc());
+      expect_walk({what, ": walk of KA"}, 3, ka, random_offset(ka.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      expect_walk({what, ": walk of KB"}, 3, kb, random_offset(kb.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      expect_walk({what, ": walk of KD"}, 3, kd, random_offset(kd.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      expect_walk({what, ": walk of KE"}, 3, ke, random_offset(ke.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      expect_walk({what, ": hit of KA"}, 3, ka, random_offset(ka.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      expect_walk({what, ": hit of KD"}, 3, kd, random_offset(kd.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      flip_desc_bit(index[1:0], index[8:2], 2'd0, position);
+      reads_ka    = desc_reads(ka);
+      seen_before = parity_after_fill_write;
+
+      generated = accepted_port[0] + accepted_port[1] + accepted_port[2];
+      pool_traffic(busy, index[1:0], busy_keys);
+      held_walk(3, kc, 60, release_at);
+      id = issue_key(3, ka, 1'b1, release_at + longint'(offset));
+      while (desc_reads(ka) == reads_ka && !done_latency.exists(id)) @(tick);
+      pool_traffic(1'b0, index[1:0], busy_keys);
+      wait_idle();
+      counts[0] += int'(accepted_port[0] + accepted_port[1] + accepted_port[2] - generated);
+
+      reached = parity_after_fill_write != seen_before;
+      if (desc_reads(ka) - reads_ka != 1) begin
+        fail($sformatf("%s: KA read its descriptor %0d times, expected one walk", what, desc_reads(ka) - reads_ka));
+      end
+      expect_walk({what, ": KC after its fill"}, 3, kc, random_offset(kc.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      expect_walk({what, ": KA after its walk"}, 3, ka, random_offset(ka.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      counts[0] += 4;
+      counts[1] += 6;
+      counts[2] += 6;
+      if (reached) begin
+        expect_walk({what, ": KD"}, 3, kd, random_offset(kd.desc, 1'b1), 0, STATUS_OK, 1'b1);
+        expect_walk({what, ": KE"}, 3, ke, random_offset(ke.desc, 1'b1), 0, STATUS_OK, 1'b1);
+        expect_walk({what, ": KB, replaced by KC"}, 3, kb, random_offset(kb.desc, 1'b1), 2, STATUS_OK, 1'b0);
+        counts[0] += 2;
+        counts[1] += 1;
+        counts[2] += 1;
+      end
+    endtask
+
+    static task test_parity();
+      key_t      key;
+      key_t      busy_keys [$];
+      bit [11:0] ctx;
+      bit [8:0]  index;
+      bit [31:0] values [6];
+      int        positions [8];
+      int        counts [3];
+      int        offset;
+      bit        reached;
+      string     what;
+      string     mark;
+      string     case5_at;
+      string     case4_at;
+
+      program_ctx_base(48'h0000_4560_0000);
+      ctx       = 12'h6D1;
+      positions = '{0, 17, 62, 63, 64, 100, 126, 127};
+      counts    = '{default: 0};
+      case5_at  = "";
+      case4_at  = "";
+      for (int i = 0; i < 6; i++) begin
+        write_expect(12'h030 + 12'(i * 4), 32'h0);
+      end
+
+      // A flipped bit in either half, parity bits included, in every bank:
+      // the lookup is walked and answered from memory, then hits again.
+      for (int i = 0; i < 16; i++) begin
+        index = {7'(i + 100), 2'(i % 4)};
+        what  = $sformatf("bank %0d set %0d bit %0d", index[1:0], index[8:2], positions[i % 8]);
+        key   = new_key(ctx, index, random_desc());
+        expect_walk({what, ": first walk"}, i % NUM_PORTS, key, random_offset(key.desc, 1'b1), -1, STATUS_OK, 1'b0);
+        flip_desc_bit(index[1:0], index[8:2], 2'd0, positions[i % 8]);
+        expect_walk({what, ": parity error in the cached descriptor"}, (i + 1) % NUM_PORTS, key,
+                    random_offset(key.desc, 1'b1), 2, STATUS_OK, 1'b0);
+        expect_walk({what, ": hit after the walk"}, (i + 2) % NUM_PORTS, key, random_offset(key.desc, 1'b1), 0,
+                    STATUS_OK, 1'b1);
+        counts[0] += 1;
+        counts[1] += 2;
+        counts[2] += 2;
+      end
+
+      // hits of every bank for the busy pool, sets 0 to 3
+      for (int i = 0; i < 16; i++) begin
+        busy_keys.push_back(new_key(12'h2E5, 9'(i), random_desc()));
+        void'(issue_key(i % NUM_PORTS, busy_keys[i]));
+      end
+      wait_idle();
+      counts[1] += 16;
+      counts[2] += 16;
+
+      // The lookup of KA is sent in turn at each cycle around the fill, one
+      // set a pass, first alone and then against hits of the other banks.
+      for (int pass = 0; pass < 32; pass++) begin
+        offset = (pass % 16) - 10;
+        mark   = "";
+        if (pass >= 16) begin
+          mark = "b";
+        end
+        index  = {7'(pass + 8), 2'(pass % 4)};
+        parity_case5(ctx, index, offset, pass >= 16, busy_keys, positions[pass % 8], counts, reached);
+        if (reached) begin
+          case5_at = {case5_at, $sformatf(" %0d%s", offset, mark)};
+        end
+        index  = {7'(pass + 48), 2'(pass % 4)};
+        parity_case4(ctx, index, offset, pass >= 16, busy_keys, positions[(pass + 3) % 8], counts, reached);
+        if (reached) begin
+          case4_at = {case4_at, $sformatf(" %0d%s", offset, mark)};
+        end
+      end
+
+      // a parity miss is a miss and a walk, never a fault
+      read_counters(values);
+      if (values[0] != counts[0] || values[1] != counts[1] || values[2] != counts[2] || values[4] != 0) begin
+        fail($sformatf("counters hits %0d misses %0d walks %0d faults %0d, expected %0d %0d %0d 0",
+                       values[0], values[1], values[2], values[4], counts[0], counts[1], counts[2]));
+      end
+
+      $display("parity: model case 5 timing reached with KA sent at offsets:%s", case5_at == "" ? " none" : case5_at);
+      $display("parity: model case 4 timing reached with KA sent at offsets:%s", case4_at == "" ? " none" : case4_at);
+      $display("parity: offsets marked b had the pool busy with hits of the other banks");
+      if (case5_at == "") begin
+        fail("no pass recorded a parity error in the cycle of a fill of the other way of its tag word (model case 5)");
+      end
+      if (case4_at == "") begin
+        fail("no pass recorded a parity error after a fill of the other way of its tag word (model case 4)");
+      end
     endtask
 
     // ========================================================================
@@ -3980,6 +4239,7 @@ module atc_tb;
       "backpressure": bench::test_backpressure();
       "passthrough":  bench::test_passthrough();
       "replacement":  bench::test_replacement();
+      "parity":       bench::test_parity();
       default:        bench::fatal($sformatf("unknown run %s", test_name));
     endcase
     bench::wait_idle();

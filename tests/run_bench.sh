@@ -4,6 +4,7 @@
 # ============================================================================
 #
 # Usage: tests/run_bench.sh [TEST ...]   (default: every test)
+#        tests/run_bench.sh --list      (prints the names of every test)
 # Environment: PERIOD_NS (0.8889), SEED (1), BUILD_DIR (build/bench)
 
 set -u
@@ -14,8 +15,12 @@ cd "$root"
 build_dir=${BUILD_DIR:-build/bench}
 period_ns=${PERIOD_NS:-0.8889}
 seed=${SEED:-1}
-all_tests="latency workload faults coldstart fillrace shootdown reset csr backpressure passthrough replacement"
+all_tests="latency workload faults coldstart fillrace shootdown reset csr backpressure passthrough replacement parity"
 tests=${*:-$all_tests}
+if [ "$tests" = "--list" ]; then
+  echo "$all_tests"
+  exit 0
+fi
 
 # build
 mkdir -p "$build_dir"
