@@ -16,10 +16,11 @@ export FLOW_HOME
 # Commands
 # ----------------------------------------------------------------------------
 
-SYNTH := gatesyn
-PNR   := laypnr -threads $(THREADS) -no_splash -exit
-SIM   := poppy
-EQUIV := tools/eqcheck_run.sh
+SYNTH     := gatesyn
+PNR       := laypnr -threads $(THREADS) -no_splash -exit
+SIM       := poppy
+EQUIV     := tools/eqcheck_run.sh
+BENCH_SIM := THREADS=$(THREADS) tools/bench_sim.sh
 
 # Fails where a log shows a constraint that matched no object.
 pnr_all_matched = ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(1)
