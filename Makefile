@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
-.PHONY: all ci ci-early bench clean
+.PHONY: all ci ci-early bench bench-sim clean
 
 all: bench
 
@@ -26,6 +26,10 @@ all: bench
 
 bench:
 	bash tests/run_bench.sh
+
+# every run of the bench in the simulator as well
+bench-sim:
+	$(BENCH_SIM)
 
 # ----------------------------------------------------------------------------
 # Landing checks
