@@ -252,11 +252,37 @@ at the workload's power with 4.0 mW for each 256x128, 2.0 mW for each 128x64 and
 
 clk_core enters on the north edge and its tree is balanced across the registers.
 The macro clock pins are clocked ahead of the registers by about the macros' 50 ps
-hold time, so their 1,836 inputs do not each need hold buffers. Every register
-group with an enable is behind an ``atc_clock_gate``. Port registers are kept
-within the sign-off port-skew window. The clk_csr tree is local to the AXI front
-end. In shift mode both clock ports are driven at 200 MHz, and the clock gates
-are transparent while scan_en is 1.
+hold time, so their 1,836 inputs do not each need hold buffers. Register groups
+with an enable are behind an ``atc_clock_gate``, except those listed below. Port
+registers are kept within the sign-off port-skew window. The clk_csr tree is
+local to the AXI front end. In shift mode both clock ports are driven at
+200 MHz, and the clock gates are transparent while scan_en is 1.
+
+A gate cell takes about the area of a flop and saves one hold multiplexer per
+bit, so it gains nothing on a group of five bits or fewer. The groups that keep
+a plain enable are listed below with their reasons. Valid flags, state
+registers and registers that load in every cycle are not counted as enable
+groups.
+
+=============  ======================================  ==========  ==================================
+Unit           Registers                               Bits        Reason
+=============  ======================================  ==========  ==================================
+atc_walker     miss_ptr_q, root_ptr_q, mem_ptr_q       2, 3, 3     Round-robin pointers, few bits
+atc_walker     drain_valid_q, drain_ptr_q              1, 3        Few bits
+atc_walker     wait_q of each walk                     3 each      Few bits
+atc_walker     entry_walk_q of each miss entry         3 each      Few bits
+atc_walker     walk_linger_q of each walk              5 each      Few bits
+atc_req_xbar   next_port of each bank                  2 each      Round-robin pointer, few bits
+atc_dist_pool  first_bank                              2           Few bits
+atc_bank       ring_write, ring_read                   3 each      One-hot pointers, few bits
+atc_bank       sweep_count, sweep_wait_cycles          8, 2        Cleared in every cycle outside a
+                                                                   sweep
+atc_rsp_port   upper_mask                              16          Loads with every response sent,
+                                                                   about every second cycle at the
+                                                                   sustained rate
+atc_csr_axi    csr_bresp, csr_rresp                    2 each      Few bits
+atc_csr_regs   ack, ack_err                            1, 1        Few bits
+=============  ======================================  ==========  ==================================
 
 5 Sizing from the performance model
 ===================================
@@ -335,3 +361,12 @@ Core       290.52      207.36       60,242.2
 
 The core is 1.401 times as wide as it is high, with 2.16 um between core and
 die on every side.
+
+The RTL has changed once since the freeze. The block's requirement of clock
+gating throughout was checked against the frozen RTL, and two register groups
+of the walker were found loaded through a plain enable: the memory-read response
+(id, error and data, 132 bits) and the read request (address and id, 51 bits).
+Both are now behind an ``atc_clock_gate``, enabled by the response handshake and
+by the load of the request. The behaviour is unchanged, and every testbench run
+writes the same log as before. The synthesized netlist has 86,129 cells against
+86,557 before, and the outline stays as frozen.

@@ -418,17 +418,22 @@ module atc_walker
   // Memory-read response
   // ==========================================================================
 
-  // The memory-port inputs are read only inside register processes, and the
-  // response is loaded through a plain enable rather than a clock gate. The
-  // simulator does not re-evaluate combinational logic on inputs that the
-  // testbench writes from class methods, so a wire or gate enable built from
-  // them acts a cycle late.
-  always_ff @(posedge clk) begin
-    if (mem_rsp_valid && mem_rsp_ready) begin
-      rsp_id_q   <= mem_rsp_id;
-      rsp_err_q  <= mem_rsp_err;
-      rsp_data_q <= mem_rsp_data;
-    end
+  logic rsp_take;
+  logic rsp_clk;
+
+  assign rsp_take = mem_rsp_valid && mem_rsp_ready;
+
+  atc_clock_gate u_gate_rsp (
+    .clk         (clk),
+    .enable      (rsp_take),
+    .test_enable (test_enable),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_id_q   <= mem_rsp_id;
+    rsp_err_q  <= mem_rsp_err;
+    rsp_data_q <= mem_rsp_data;
   end
 
   always_ff @(posedge clk) begin
@@ -437,7 +442,7 @@ module atc_walker
       rsp_valid_q   <= 1'b0;
     end else begin
       mem_rsp_ready <= 1'b1;
-      rsp_valid_q   <= mem_rsp_valid && mem_rsp_ready;
+      rsp_valid_q   <= rsp_take;
     end
   end
 
@@ -719,6 +724,7 @@ module atc_walker
   logic [NW-1:0]         mem_want;
   logic [NW-1:0]         mem_grant;
   logic                  mem_any;
+  logic                  mem_load;
   logic [WALK_W-1:0]     mem_walk;
   walk_state_e           mem_walk_state;
   logic [10:0]           mem_ctx_high;
@@ -734,6 +740,7 @@ module atc_walker
     end
     mem_grant      = rr_walk(mem_want, mem_ptr_q);
     mem_any        = |mem_want;
+    mem_load       = mem_any && (!mem_req_valid || mem_req_ready);
     mem_walk       = walk_index(mem_grant);
     mem_walk_state = walk_state_q[mem_walk];
     mem_ctx_high   = walk_ctx_q[mem_walk][11:1];
@@ -749,13 +756,19 @@ module atc_walker
     endcase
   end
 
-  // Loaded when empty or taken at this edge. As with the response, the port's
-  // ready is used only inside the register processes, never through a wire.
-  always_ff @(posedge clk) begin
-    if (mem_any && (!mem_req_valid || mem_req_ready)) begin
-      mem_req_addr <= mem_addr;
-      mem_req_id   <= mem_walk;
-    end
+  // loaded when empty or taken at this edge
+  logic mem_req_clk;
+
+  atc_clock_gate u_gate_mem_req (
+    .clk         (clk),
+    .enable      (mem_load),
+    .test_enable (test_enable),
+    .gated_clk   (mem_req_clk)
+  );
+
+  always_ff @(posedge mem_req_clk) begin
+    mem_req_addr <= mem_addr;
+    mem_req_id   <= mem_walk;
   end
 
   always_ff @(posedge clk) begin
@@ -763,7 +776,7 @@ module atc_walker
       mem_req_valid <= 1'b0;
       mem_ptr_q     <= '0;
     end else begin
-      if (mem_any && (!mem_req_valid || mem_req_ready)) begin
+      if (mem_load) begin
         mem_req_valid <= 1'b1;
         mem_ptr_q     <= mem_walk + WALK_W'(1);
       end else if (mem_req_ready) begin
