@@ -103,3 +103,9 @@ max = 4
 figure = "sustained_rate_ratio"
 value = "bench_sustained_lookups_per_cycle / (1.8 + 1.2 * min(1, bench_dist_pipelines - 2))"
 min = 1.0
+
+# outline frozen with the RTL: die 294.84 x 211.68 um, 1.4 to 1, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 62411.0
+max = 62412.5
