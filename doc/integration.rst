@@ -63,22 +63,30 @@ pt_in to pt_out and never stalls, so the neighbours fix their own latency on it.
 4 Pin order
 ===========
 
-Pin edges and their order are listed below. The order along the south edge is
-west to east; along the north edge west to east.
+Pin edges and their order are listed below. Along the south and north edges
+the order is west to east, and along the west and east edges south to north.
+Buses run from bit 0 upwards, and every port is placed in the order of its
+group.
 
 ============  =============================================================
 Edge          Pins
 ============  =============================================================
-South         eng0 request and response, eng1, eng2, eng3 (west to east)
-West          pt_in_valid, pt_in_data[287:0] at mid-height
-East          pt_out_valid, pt_out_data[287:0] at mid-height
-North         mem_*, csr_*, clk_core, clk_csr, rst_core_n, rst_csr_n,
-              scan_en, scan_in, scan_out
+South         eng0 request, eng0 response, then eng1, eng2 and eng3. A
+              request runs valid, ready, tag, ctx, gaddr, and a response
+              valid, ready, tag, status, node, laddr, perm
+West          pt_in_valid, pt_in_data[0] to pt_in_data[287]
+East          pt_out_valid, pt_out_data[0] to pt_out_data[287]
+North         csr_* (AXI4-Lite, channels aw, w, b, ar, r), clk_core,
+              clk_csr, rst_core_n, rst_csr_n, mem_* (request, then
+              response), scan_en, scan_out, scan_in
 ============  =============================================================
 
-The exact pin coordinates are in the block's LEF. The bit order of pt_in_data on
-the west edge matches that of pt_out_data on the east edge at the same heights,
-so the neighbours' buses run straight through.
+Neighbouring pins lie on alternate pin layers (M4 and M6 on the west and east
+edges, M5 and M7 on the south and north edges), each on a routing track. Each
+pt_out pin is at the height and on the layer of the pt_in pin of the same bit,
+so the neighbours' buses run straight through. The positions, layers and
+pitches of every pin are written from the layout by ``make pin-order``, and the
+exact pin shapes are in the block's LEF.
 
 5 Scan
 ======

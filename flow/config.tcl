@@ -50,7 +50,7 @@ set macro_row_halo      2.5
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 
-# edge of each port group, for placement and for the checks
+# edge of each port group, for the checks
 set pin_sides {
   eng   bottom
   pt_in left
@@ -60,6 +60,37 @@ set pin_sides {
   clk   top
   rst   top
   scan  top
+}
+
+# Ports along each edge, west to east or south to north, by groups that share
+# the edge in proportion to their pins. Buses run from bit 0 upwards, and the
+# east pins face the west pins of the same name (pt_out for pt_in).
+set pin_order {
+  left {
+    pt_in    {pt_in_valid pt_in_data}
+  }
+  right {
+    pt_out   {pt_out_valid pt_out_data}
+  }
+  bottom {
+    eng0_req {eng0_req_valid eng0_req_ready eng0_req_tag eng0_req_ctx eng0_req_gaddr}
+    eng0_rsp {eng0_rsp_valid eng0_rsp_ready eng0_rsp_tag eng0_rsp_status eng0_rsp_node eng0_rsp_laddr eng0_rsp_perm}
+    eng1_req {eng1_req_valid eng1_req_ready eng1_req_tag eng1_req_ctx eng1_req_gaddr}
+    eng1_rsp {eng1_rsp_valid eng1_rsp_ready eng1_rsp_tag eng1_rsp_status eng1_rsp_node eng1_rsp_laddr eng1_rsp_perm}
+    eng2_req {eng2_req_valid eng2_req_ready eng2_req_tag eng2_req_ctx eng2_req_gaddr}
+    eng2_rsp {eng2_rsp_valid eng2_rsp_ready eng2_rsp_tag eng2_rsp_status eng2_rsp_node eng2_rsp_laddr eng2_rsp_perm}
+    eng3_req {eng3_req_valid eng3_req_ready eng3_req_tag eng3_req_ctx eng3_req_gaddr}
+    eng3_rsp {eng3_rsp_valid eng3_rsp_ready eng3_rsp_tag eng3_rsp_status eng3_rsp_node eng3_rsp_laddr eng3_rsp_perm}
+  }
+  top {
+    csr      {csr_awvalid csr_awready csr_awaddr csr_wvalid csr_wready csr_wdata csr_wstrb
+              csr_bvalid csr_bready csr_bresp csr_arvalid csr_arready csr_araddr
+              csr_rvalid csr_rready csr_rdata csr_rresp}
+    base     {clk_core clk_csr rst_core_n rst_csr_n}
+    mem      {mem_req_valid mem_req_ready mem_req_addr mem_req_id
+              mem_rsp_valid mem_rsp_ready mem_rsp_id mem_rsp_data mem_rsp_err}
+    scan     {scan_en scan_out scan_in}
+  }
 }
 
 # ----------------------------------------------------------------------------
