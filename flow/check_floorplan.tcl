@@ -232,6 +232,115 @@ foreach part $order {
 verdict pins:engine_order $in_order "south edge, west to east: $order"
 
 # ----------------------------------------------------------------------------
+# Pin order and tracks
+# ----------------------------------------------------------------------------
+
+# Bus bits by port name, from bit 0 up
+set port_bits {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {$name in {VDD VSS}} continue
+  if {[regexp {^(.+)\[([0-9]+)\]$} $name -> base bit]} {
+    dict lappend port_bits $base [list $bit $name]
+  } else {
+    dict lappend port_bits $name [list 0 $name]
+  }
+}
+
+proc along_edge {term side} {
+  set box [$term getBBox]
+  if {$side in {left right}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc pin_layer {term} {
+  [[lindex [[lindex [$term getBPins] 0] getBoxes] 0] getTechLayer] getName
+}
+
+# Every pin of an edge in the order of the pin order setting, each one
+# further west to east (south to north) than the one before.
+foreach edge {left right bottom top} {
+  set expected {}
+  set faults {}
+  foreach name [concat {*}[dict values [dict get $pin_order $edge]]] {
+    if {![dict exists $port_bits $name]} {
+      lappend faults "$name is no port"
+      continue
+    }
+    foreach bit [lsort -integer -index 0 [dict get $port_bits $name]] {
+      dict set expected [lindex $bit 1] 1
+    }
+  }
+  set previous ""
+  foreach name [dict keys $expected] {
+    set term [$block findBTerm $name]
+    set side [side_of [$term getBBox] $die]
+    if {$side ne $edge} {
+      lappend faults "$name on the $side edge"
+      continue
+    }
+    set position [along_edge $term $edge]
+    if {$previous ne "" && $position <= $last} {
+      lappend faults [format "%s at %.3f, not past %s at %.3f" $name [um $position] $previous [um $last]]
+    }
+    set previous $name
+    set last $position
+  }
+  foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {$name ni {VDD VSS} && [side_of [$term getBBox] $die] eq $edge && ![dict exists $expected $name]} {
+      lappend faults "$name is not in the order"
+    }
+  }
+  verdict pins:order_$edge [expr {[dict size $expected] && ![llength $faults]}] \
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] ", "] : "[dict size $expected] pins in order"}]
+}
+
+# Each pt_out pin on the layer and at the height of its pt_in pin
+set pairs 0
+set unmatched {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match pt_in_* $name]} continue
+  set twin [$block findBTerm [string map {pt_in_ pt_out_} $name]]
+  if {$twin eq "NULL"} {
+    lappend unmatched "$name has no pt_out pin"
+    continue
+  }
+  incr pairs
+  set y_in  [along_edge $term left]
+  set y_out [along_edge $twin right]
+  if {$y_in != $y_out || [pin_layer $term] ne [pin_layer $twin]} {
+    lappend unmatched [format "%s %s at %.3f, %s %s at %.3f" $name [pin_layer $term] [um $y_in] \
+      [$twin getName] [pin_layer $twin] [um $y_out]]
+  }
+}
+verdict pins:pass_through [expr {$pairs > 0 && ![llength $unmatched]}] \
+  [expr {[llength $unmatched] ? [join [lrange $unmatched 0 4] ", "] : "$pairs pt_in pins each facing its pt_out pin"}]
+
+# Centre of each pin on a track of its layer
+set off_track {}
+set grids {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {$name in {VDD VSS}} continue
+  set side  [side_of [$term getBBox] $die]
+  set layer [pin_layer $term]
+  set axis  [expr {$side in {left right} ? "y" : "x"}]
+  if {![dict exists $grids $layer,$axis]} {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    dict set grids $layer,$axis [expr {$grid eq "NULL" ? {} : ($axis eq "y" ? [$grid getGridY] : [$grid getGridX])}]
+  }
+  if {[lsearch -sorted -integer -exact [dict get $grids $layer,$axis] [along_edge $term $side]] < 0} {
+    lappend off_track [format "%s %s at %.3f" $name $layer [um [along_edge $term $side]]]
+  }
+}
+verdict pins:tracks [expr {![llength $off_track]}] \
+  [expr {[llength $off_track] ? [join [lrange $off_track 0 4] ", "] : "every pin centred on a track of its layer"}]
+
+# ----------------------------------------------------------------------------
 # Layers of the supply and the signals
 # ----------------------------------------------------------------------------
 

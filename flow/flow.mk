@@ -125,6 +125,10 @@ check-floorplan-cases: $(PLACED_DEF)
 	DEF=$(REPORT_DIR)/case_macro_facing_edge.def $(VIEWER) flow/check_floorplan.tcl \
 	  > $(REPORT_DIR)/case_macro_facing_edge.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_macro_facing_edge.txt
+	sed -f tests/cases/floorplan_swapped_bus_pins.sed $< > $(REPORT_DIR)/case_swapped_bus_pins.def
+	DEF=$(REPORT_DIR)/case_swapped_bus_pins.def $(VIEWER) flow/check_floorplan.tcl \
+	  > $(REPORT_DIR)/case_swapped_bus_pins.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL' $(REPORT_DIR)/case_swapped_bus_pins.txt
 	FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl DEF=$< $(VIEWER) flow/check_floorplan.tcl \
 	  > $(REPORT_DIR)/case_bad_settings.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_bad_settings.txt
