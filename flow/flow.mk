@@ -137,7 +137,7 @@ check-floorplan-cases: $(PLACED_DEF)
 # Routed layout: pictures, checks, feed points
 # ----------------------------------------------------------------------------
 
-.PHONY: layout-image-routed congestion-image check-final check-final-cases power-sources signoff signoff-timing
+.PHONY: layout-image-routed congestion-image check-final check-final-cases power-sources pin-order signoff signoff-timing
 
 layout-image-routed: $(FINAL_DIR)/atc.def
 	@mkdir -p $(REPORT_DIR)
@@ -168,6 +168,15 @@ check-final-cases: $(FINAL_DIR)/atc.def
 power-sources: $(FINAL_DIR)/atc.def
 	DEF=$< OUT=$(FINAL_DIR)/power_sources.toml $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
 	@cat $(FINAL_DIR)/power_sources.toml
+
+# The pin order for the neighbours, as a table for doc/. Another layout may
+# be named, since the pins stay where the floorplan put them.
+PIN_ORDER_DEF ?= $(FINAL_DIR)/atc.def
+
+pin-order: $(PIN_ORDER_DEF)
+	@mkdir -p $(REPORT_DIR)
+	DEF=$< OUT=$(REPORT_DIR)/pin_order.rst $(PNR) flow/pin_order.tcl > $(REPORT_DIR)/pin_order.log 2>&1
+	@tail -1 $(REPORT_DIR)/pin_order.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
