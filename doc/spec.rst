@@ -312,7 +312,8 @@ still sustain 1.976.
 
 The testbench is self-checking against a SystemVerilog reference model of the
 translation, written from the interface specification. Its runs are listed
-below; each ends with BENCH PASS and all eleven take about 17 s in Verilator.
+below. Each ends with BENCH PASS, in Verilator (``make bench``) and in the
+team's simulator (``make bench-sim``).
 
 ================  =============================================================
 Run               Checks
@@ -334,13 +335,18 @@ backpressure      Engine 0 not ready for 1,000 cycles while engines 1 to 3 hit
 passthrough       Streaming through a core reset, latency of every word
 replacement       Pseudo-LRU victims in every set of every bank, the cache and
                   counters empty after a core reset, root-pointer sets
+parity            Single-bit errors in cached descriptors of every bank, and an
+                  error that meets a fill of the other way of its tag word
+                  before and after the fill's write (model cases 4 and 5)
 ================  =============================================================
 
 The message and bank-pipeline protocols are model-checked (``make model``):
 each review rule removed in turn gives its failing case, and both models pass
 with all rules. A parity error in a cached descriptor cannot be produced from
-the ports, so the bench covers only a fetched descriptor's parity error; the
-two model cases that need one are not run in the bench.
+the ports, so the parity run flips a stored bit in the descriptor macro model
+by hierarchical reference. The sign-off's bench may not reach inside the
+design, so that run is part of ``make bench`` and ``make bench-sim`` only, and
+the sign-off's bench, coverage and mutant runs leave it out.
 
 7 RTL freeze and outline
 ========================
