@@ -24,10 +24,15 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `layout_first`_ (slew fix)     sign-off timing  -3.6       -3.6       +2.9      0         0      16,437
 `layout_first`_ (margins)      sign-off timing  +62.4      0.0        +4.9      0         0      16,422
 `layout_first`_ (c917e4b)      sign-off         +55.8      0.0        +4.9      0         0      16,415
+`views`_ (f509606)             hand-off views   +45.6      0.0        +7.3      --        --     --
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
 .. _layout_first: layout_first.rst
+.. _views: views.rst
+
+The views row gives OpenSTA's slack on the routed netlist with the views'
+own parasitics and SDC.
 
 The number of distribution pipelines was set from the first synthesis at
 two, three and four pipelines; see `sizing`_.
