@@ -99,7 +99,7 @@ R2-2   A walk freed when the bank takes its fill   Serious   A walk is freed onl
 R2-3   A CSR reset alone after an odd number of    Serious   The request toggle and the held command     reset run (odd and even command counts,
        commands issues a phantom command                     survive a CSR reset alone and are cleared   the last a shootdown)
                                                              only when both domains are in reset
-R2-4   No skew is allowed between the clk_core     Serious   The integration notes bound the skew of     Integration notes, section 1; the
+R2-4   No skew is allowed between the clk_core     Serious   The integration notes bound the skew of     Integration notes, section 3.1; the
        and clk_csr ports, so any skew at the chip            clk_csr against clk_core (30 ps early and   functional constraints (55 ps setup and 38
        breaks the one-period paths between the               late), and the constraints add it to the    ps hold uncertainty between the two
        two clocks                                            uncertainty of every crossing path          clocks); chip timing

@@ -2,18 +2,90 @@
 ATC integration notes
 ===========================================
 
-The ATC is handed to chip integration as a hardened block with its GDS, LEF,
-Liberty timing views, the scan-inserted netlist, parasitics and the SDC of each
-mode. This document states what the chip must provide at the block's ports and
-what it can rely on.
+The ATC is a hardened, flat block (``atc``) on ASAP7 that runs at 1.125 GHz
+and contains about 100,000 standard cells and 18 SRAM macros. It is handed to
+chip integration with its GDS, abstract LEF, Liberty timing models, the
+scan-inserted netlist, parasitics and the SDC of each mode. This document
+states what the chip must provide at the block and what it can rely on.
 
-1 Clocks
+1 Outline and pins
+==================
+
+The die is 294.84 x 211.68 um, with its origin at the lower-left corner. The
+core is 290.52 x 207.36 um, inset by 2.16 um on every side. The outline is
+frozen with the RTL.
+
+Every signal pin lies on the die edge, on the routing tracks of its layer. The
+edges and the interfaces they carry are listed below.
+
+======  ==========  =====  =======================================================
+Edge    Layers      Pins   Interface
+======  ==========  =====  =======================================================
+West    M4, M6      289    Host interface transmit payload bus in (pt_in)
+East    M4, M6      289    Host interface transmit payload bus out (pt_out)
+South   M5, M7      668    Request and response ports of engines 0 to 3, engine 0
+                           at the west end
+North   M5, M7      330    CSR port, clocks, resets, memory-read port, scan ports
+======  ==========  =====  =======================================================
+
+Neighbouring pins of an edge take its two layers in turn. Along the south and
+north edges the pins run west to east, and along the west and east edges south
+to north. Buses run from bit 0 upwards. Every pt_out pin lies at the height and
+on the layer of the pt_in pin of the same bit, so the bus runs straight on
+both sides of the block. The position of every pin is given in section 10, and
+its exact shape is in the abstract.
+
+2 Power
+=======
+
+2.1 Supply pins
+---------------
+
+VDD and VSS are the block's pins on its vertical M9 straps, which run the
+height of the core. The grid is a mesh of these straps and horizontal M8
+straps, with via stacks down to the M1 and M2 rails of the rows and to the M4
+supply pins of the macros. The chip connects its supply to the M9 straps only.
+
+2.2 Feed model
+--------------
+
+The drop analysis feeds each rail from an array of bumps 50 um apart in both
+directions, the VDD and VSS arrays offset by half a pitch. A bump is a 16 um
+pad on M9, and it feeds every M9 strap of its net under the pad at the pad's
+centre height. The arrays are placed as listed below (die coordinates).
+
+=====  ======================  ==========  ==========
+Rail   First bump, x and y     Pitch       Pad
+=====  ======================  ==========  ==========
+VDD    14.66 um, 14.66 um      50 um       16 um
+VSS    39.66 um, 39.66 um      50 um       16 um
+=====  ======================  ==========  ==========
+
+The feed points are written from the final layout by ``make power-sources``
+into ``signoff/atc.sources.toml``, which the sign-off configuration includes.
+A chip whose bumps over the block differ from this model must analyse the
+block's drop again with its own feed points.
+
+2.3 Share of the static drop
+----------------------------
+
+The specification's limit of 3% per rail is the block's own static drop,
+from ideal bumps to the cells and macros. The drop of the chip above the bumps
+(package, bumps and any chip grid) adds to it and must be budgeted by the chip.
+The block's measured figure is given in the README's targets table, since the
+final figure comes from the release run.
+
+3 Clocks
 ========
 
-clk_core is 1.125 GHz. clk_csr is clk_core divided by two outside the block, with
-its rising edges on every second rising edge of clk_core. The block times the
-paths between the two clocks as synchronous one-period paths and has no
-synchronizer, so the two clock ports must be skew-balanced by the chip.
+3.1 Clock ports
+---------------
+
+clk_core is 1.125 GHz (888.9 ps). clk_csr is clk_core divided by two outside
+the block, with its rising edges on every second rising edge of clk_core. The
+block times the paths between the two clocks as synchronous paths of one
+clk_core period and has no synchronizer, so the chip must balance the two clock
+ports.
 
 The skew between the clock ports is bounded as listed below. The block's
 constraints add this skew to the uncertainty of every path between the two
@@ -32,65 +104,164 @@ because the block's timing model does not hold the internal paths between the
 two clocks. A larger skew makes a command or answer bit of the CSR path arrive
 outside its window, which no simulation at zero delay shows.
 
-2 Resets
+3.2 Clock latency
+-----------------
+
+The timing model carries the latency from each clock pin to the block's
+registers and macros as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the pin, indexed by the transition at the pin. A chip clock tree that
+balances the block's clock pins against the neighbours' registers must take
+this latency as the pins' insertion delay, because the port budgets of section
+5 count from the clock's arrival at the block's port registers. The figures
+below (ps) are read from the models described in the run record of the
+hand-off views, at a rising input with 20 ps transition. They come from a
+layout before the final one, and the released models hold the final figures.
+
+========  ======  ======  ======  ======  ======  ======
+Clock     SS min  SS max  TT min  TT max  FF min  FF max
+========  ======  ======  ======  ======  ======  ======
+clk_core  151.9   230.3   120.4   180.6   104.3   156.8
+clk_csr   173.8   185.0   135.5   144.1   115.4   122.7
+========  ======  ======  ======  ======  ======  ======
+
+4 Resets
 ========
 
 Both resets are synchronous and active low. rst_core_n is sampled by clk_core
-and rst_csr_n by clk_csr, each with the input budget of its clock. Each must be
-held for at least 8 cycles of its clock. The memory subsystem behind the
-memory-read port must be reset together with the core, so that no response of a
-dropped walk arrives after the core leaves reset.
+and rst_csr_n by clk_csr, and each must be held for at least 8 cycles of its
+clock with that clock running. The block enters and leaves reset two cycles
+after its reset port changes, and no port accepts a transfer while the logic
+behind it is in reset.
 
-3 Port timing
+At power-on both resets must be asserted together, for at least 8 cycles of
+clk_csr, because the command handshake between the two clock domains is
+cleared only while both are in reset. They may then be released in either
+order. Later, each reset may be asserted alone, and its effect is given in the
+ATC interface specification. The memory subsystem behind the memory-read port
+must be reset together with the core, so that no response of a dropped walk
+arrives after the core leaves reset.
+
+5 Port timing
 =============
 
-The port budgets are listed below. Delays are outside the block, counted from
-the mean clock arrival at the block's port registers.
+The port budgets in functional mode are listed below. Delays are outside the
+block, counted from the mean clock arrival at the block's port registers.
 
 ==============================  ========  ===========  ============
 Ports                           Clock     Input, max   Output, max
 ==============================  ========  ===========  ============
-eng0_* to eng3_*                clk_core  355 ps       355 ps
-mem_*                           clk_core  444 ps       444 ps
-pt_*                            clk_core  444 ps       444 ps
-csr_*                           clk_csr   800 ps       800 ps
+eng0 to eng3 ports              clk_core  355 ps       355 ps
+mem ports                       clk_core  444 ps       444 ps
+pt_in, pt_out                   clk_core  444 ps       444 ps
+rst_core_n                      clk_core  444 ps
+scan_in, scan_out               clk_core  444 ps       444 ps
+csr ports                       clk_csr   800 ps       800 ps
+rst_csr_n                       clk_csr   800 ps
 ==============================  ========  ===========  ============
 
-Every input is driven by the equivalent of a BUFx2_ASAP7_75t_R and every output
-loaded with 5 fF. The pass-through bus takes exactly two clk_core cycles from
-pt_in to pt_out and never stalls, so the neighbours fix their own latency on it.
+Every input, the clock ports included, is driven by the equivalent of a
+BUFx2_ASAP7_75t_R, and every output is loaded with 5 fF. Every minimum input
+and output delay is 0. The pass-through bus takes exactly two clk_core cycles
+from pt_in to pt_out and never stalls, so the neighbours fix their own latency
+on it.
 
-4 Pin order
-===========
-
-Pin edges and their order are listed below. Along the south and north edges
-the order is west to east, and along the west and east edges south to north.
-Buses run from bit 0 upwards, and every port is placed in the order of its
-group.
-
-============  =============================================================
-Edge          Pins
-============  =============================================================
-South         eng0 request, eng0 response, then eng1, eng2 and eng3. A
-              request runs valid, ready, tag, ctx, gaddr, and a response
-              valid, ready, tag, status, node, laddr, perm
-West          pt_in_valid, pt_in_data[0] to pt_in_data[287]
-East          pt_out_valid, pt_out_data[0] to pt_out_data[287]
-North         csr_* (AXI4-Lite, channels aw, w, b, ar, r), clk_core,
-              clk_csr, rst_core_n, rst_csr_n, mem_* (request, then
-              response), scan_en, scan_out, scan_in
-============  =============================================================
-
-Neighbouring pins lie on alternate pin layers (M4 and M6 on the west and east
-edges, M5 and M7 on the south and north edges), each on a routing track. Each
-pt_out pin is at the height and on the layer of the pt_in pin of the same bit,
-so the neighbours' buses run straight through. The positions, layers and
-pitches of every pin are written from the layout by ``make pin-order``, and the
-exact pin shapes are in the block's LEF.
-
-5 Scan
+6 Scan
 ======
 
-The block has 16 scan chains from scan_in[j] to scan_out[j], with scan_en shared.
-In shift mode both clock ports are driven at 200 MHz. scan_en must be 0 in
-functional mode.
+The block has 16 scan chains, each from scan_in[j] to scan_out[j], with
+scan_en shared. In shift mode the tester drives both clock ports in phase at
+200 MHz and holds scan_en at 1, which also opens every clock gate. The clk_csr
+flops head one chain, which passes from them to the clk_core flops through a
+lockup latch, the only one in the block. Every other chain holds clk_core
+flops only. Each chain ends on a flop with a synchronous reset, so scan_out is
+known after a reset.
+
+scan_en is buffered inside the block, and it must be 0 in functional mode. In
+shift mode every port has an input and output budget of 1,000 ps (a fifth of
+the shift period) on its own clock, which is clk_core for the scan ports.
+
+7 Layers and keep-outs
+======================
+
+The block uses the layers as listed below.
+
+========  ==========================================  ================
+Layer     Use inside the block                        Pins
+========  ==========================================  ================
+M1        Cell pins, supply rails
+M2        Signals, supply rails
+M3        Signals
+M4        Signals, macro pins, macro supply pins      West, east
+M5        Signals                                     South, north
+M6        Signals                                     West, east
+M7        Signals                                     South, north
+M8        Supply straps, horizontal
+M9        Supply straps, vertical                     VDD, VSS
+========  ==========================================  ================
+
+Signals use M1 to M7 only, and M8 and M9 carry only the supply. The macros
+obstruct M1 to M4 over their outlines, so the block routes across them on M5
+to M7. The abstract blocks every layer from M1 to M9 and the implant
+layers over the whole outline, so the chip places and routes nothing over the
+block and reaches its pins at the edge on their own layers.
+
+8 SRAM views
+============
+
+The platform's SRAM macros have a typical timing view only, and their layout
+is not part of the platform. The block's constraints therefore give the macros
+10% of variation on their delays and checks at every corner, in place of 5%.
+Every figure that rests on the macros is an estimate: the timing of macro paths
+at SS and FF, the power of the macros (4.0 mW for each 256x128, 2.0 mW for each
+128x64 and 2.5 mW for each 256x64, 53 mW in all) and the static drop. In the
+block's GDS the macros are empty cells under their names (fakeram7_128x64,
+fakeram_256x128, fakeram_256x64), and the chip must supply their layout.
+
+9 Hand-off views
+================
+
+``make views`` builds every view from the final layout into ``views`` under
+the block's build folder (``build/atc/views`` by default), and each file is
+also a make target of its own. Every view but the GDS names the layout's
+commit in its header. The views are listed below.
+
+=============  =================  ==================  ===================================
+View           Make target        File                Notes
+=============  =================  ==================  ===================================
+Layout         ``gds``, then      ``atc.gds``         Copy of the final GDS, macros as
+               ``views``                              empty cells
+Netlist        ``final``, then    ``atc.v``           Scan-inserted, with filler and tap
+               ``views``                              cells
+Abstract       ``views``          ``atc.lef``         Pins on M4 to M7, supplies on the
+                                                      M9 straps, M1 to M9 blocked
+Parasitics     ``views``          ``atc_SS.spef``,    One extraction with the platform's
+                                  ``atc_TT.spef``,    rules (one process model), copied
+                                  ``atc_FF.spef``     for each corner
+Constraints    ``views``          ``atc_func.sdc``,   Written by OpenSTA from the
+                                  ``atc_shift.sdc``   netlist and the SS and FF
+                                                      parasitics, with no ``source``
+Timing models  ``views``          ``atc_SS.lib``,     Functional mode, one corner a
+                                  ``atc_TT.lib``,     session, from the functional SDC
+                                  ``atc_FF.lib``      without driving cells on the clocks
+Comparison     ``views-compare``  ``compare/*.txt``   Model against the routed block at
+                                                      ports of every interface
+Pin order      ``pin-order``      ``pin_order.rst``   Section 10, in the reports folder
+=============  =================  ==================  ===================================
+
+Each timing model is written in a session of its own, since a session with
+several corners mixes their clock latencies. The model's setup and hold checks
+carry the block's 5% derates, but its clock-to-output arcs do not. The top
+applies its own 5% derate to them through the block's instance, and a top that
+derates the instance by another amount moves the clock-to-output with it. There is no
+shift-mode model, so shift timing at the top uses the netlist, the parasitics
+and ``atc_shift.sdc``.
+
+10 Pin order
+============
+
+The tables below give every pin of each edge in order, with its layer, the
+position of its centre along the edge and the distance to the next pin, in um
+from the lower-left corner of the die. They are written from the final layout
+by ``make pin-order`` and copied here by ``make pin-order-doc``.
+
+.. include:: pin_order.rst

@@ -137,7 +137,7 @@ check-floorplan-cases: $(PLACED_DEF)
 # Routed layout: pictures, checks, feed points
 # ----------------------------------------------------------------------------
 
-.PHONY: layout-image-routed congestion-image check-final check-final-cases power-sources pin-order signoff signoff-timing
+.PHONY: layout-image-routed congestion-image check-final check-final-cases power-sources pin-order pin-order-doc signoff signoff-timing
 
 layout-image-routed: $(FINAL_DIR)/atc.def
 	@mkdir -p $(REPORT_DIR)
@@ -169,14 +169,21 @@ power-sources: $(FINAL_DIR)/atc.def
 	DEF=$< OUT=$(FINAL_DIR)/power_sources.toml $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
 	@cat $(FINAL_DIR)/power_sources.toml
 
-# The pin order for the neighbours, as a table for doc/. Another layout may
-# be named, since the pins stay where the floorplan put them.
-PIN_ORDER_DEF ?= $(FINAL_DIR)/atc.def
+# The pin order tables for the neighbours, which doc/integration.rst
+# includes. Another layout may be named with the commit it was built at,
+# since the pins stay where the floorplan put them. pin-order-doc copies the
+# tables into doc/, and is run on the final layout only.
+PIN_ORDER_DEF    ?= $(FINAL_DIR)/atc.def
+PIN_ORDER_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no), with local changes)
 
 pin-order: $(PIN_ORDER_DEF)
 	@mkdir -p $(REPORT_DIR)
-	DEF=$< OUT=$(REPORT_DIR)/pin_order.rst $(PNR) flow/pin_order.tcl > $(REPORT_DIR)/pin_order.log 2>&1
+	DEF=$< OUT=$(REPORT_DIR)/pin_order.rst COMMIT="$(PIN_ORDER_COMMIT)" \
+	  $(PNR) flow/pin_order.tcl > $(REPORT_DIR)/pin_order.log 2>&1
 	@tail -1 $(REPORT_DIR)/pin_order.log
+
+pin-order-doc: pin-order
+	cp $(REPORT_DIR)/pin_order.rst doc/pin_order.rst
 
 # ----------------------------------------------------------------------------
 # Sign-off
