@@ -37,6 +37,10 @@ step() {
 
 step function signoff run signoff/atc.toml --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
 
+# every testbench run in both simulators, the parity run included
+step bench make bench
+step bench-sim make bench-sim
+
 # ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
 # ----------------------------------------------------------------------------
