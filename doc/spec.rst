@@ -335,9 +335,10 @@ backpressure      Engine 0 not ready for 1,000 cycles while engines 1 to 3 hit
 passthrough       Streaming through a core reset, latency of every word
 replacement       Pseudo-LRU victims in every set of every bank, the cache and
                   counters empty after a core reset, root-pointer sets
-parity            Single-bit errors in cached descriptors of every bank, and an
+parity            Single-bit errors in cached descriptors of every bank, an
                   error that meets a fill of the other way of its tag word
-                  before and after the fill's write (model cases 4 and 5)
+                  before and after the fill's write (model cases 4 and 5), and
+                  an error recorded as a fill writes another set of its bank
 ================  =============================================================
 
 The message and bank-pipeline protocols are model-checked (``make model``):
@@ -347,6 +348,40 @@ the ports, so the parity run flips a stored bit in the descriptor macro model
 by hierarchical reference. The sign-off's bench may not reach inside the
 design, so that run is part of ``make bench`` and ``make bench-sim`` only, and
 the sign-off's bench, coverage and mutant runs leave it out.
+
+Four mutants of the sign-off's mutant check survive every run of its bench.
+Three of them change no output for any sequence of transfers at the ports, and
+the fourth changes only an outcome that the interface specification leaves
+free. They are listed below by their number in the check's report, with the
+reason.
+
+======  ========================================  ==========================================
+Number  Mutant                                    Reason
+======  ========================================  ==========================================
+111     ``mark_taken`` of a bank ignores a        A parity clear needs a cached descriptor
+        parity clear, so a fill's valid-bit       with a parity error. Every descriptor
+        mark made in the cycle of the clear is    written to the macros comes from a walk
+        lost                                      that checked its parity, and a fetched
+                                                  descriptor with an error is not cached.
+                                                  The parity run catches it: the key filled
+                                                  as the error is recorded must hit after.
+18      The pseudo-LRU bits of one set are not    The victim is read only when all four
+        loaded during a core reset                ways are valid. The reset clears the
+                                                  valid bits, so every way has been filled
+                                                  since, and those fills have written all
+                                                  three bits.
+105     The stage-1 clock enable of pipeline 0    The extra loads come only while the
+        is raised whenever a bank is routed to    stage's valid bit is 0, and stage 2 loads
+        it                                        only from a valid stage 1.
+11      The clock of one set's valid-bit gate     The set's valid bits change half a cycle
+        is inverted                               early. Only a tag read in the cycle of a
+                                                  sweep clear can see this: a lookup of the
+                                                  context swept misses in any case, and a
+                                                  fill's re-read may take the cleared way
+                                                  instead of the victim. The interface
+                                                  specification leaves the order of a sweep
+                                                  clear and a fill of one set free.
+======  ========================================  ==========================================
 
 7 RTL freeze and outline
 ========================

@@ -516,6 +516,7 @@ module atc_tb;
   int         inject_done   = 0;
   int         parity_at_fill_write    = 0;
   int         parity_after_fill_write = 0;
+  int         parity_at_other_fill    = 0;
 
   // samples of the outputs at the falling edge
   bit         s_req_ready [NUM_PORTS];
@@ -2546,6 +2547,57 @@ module atc_tb;
       end
     endtask
 
+    // KA in one set has a bad descriptor, and a fill of KB writes another
+    // set of the same bank in the cycle in which KA's error is recorded. The
+    // parity clear takes the valid-bit port first, so the fill must mark its
+    // way a cycle later and KB must hit afterwards.
+    static task parity_other_set(input bit [11:0] ctx, input bit [8:0] index_a, input bit [8:0] index_b,
+                                 input int offset, input bit busy, input key_t busy_keys [$], input int position,
+                                 inout int counts [3], output bit reached);
+      key_t   ka;
+      key_t   kb;
+      int     reads_ka;
+      int     reads_kb;
+      int     seen_before;
+      int     id;
+      longint generated;
+      longint release_at;
+      string  what;
+
+      what = $sformatf("other set, bank %0d sets %0d and %0d, KA %0d cycles from the release of KB", index_a[1:0],
+                       index_a[8:2], index_b[8:2], offset);
+      if (busy) begin
+        what = {what, " with the pool busy"};
+      end
+      ka = new_key(ctx, index_a, random_desc());
+      kb = new_key(ctx, index_b, random_desc());
+      expect_walk({what, ": walk of KA"}, 3, ka, random_offset(ka.desc, 1'b1), 2, STATUS_OK, 1'b0);
+      flip_desc_bit(index_a[1:0], index_a[8:2], 2'd0, position);
+      reads_ka    = desc_reads(ka);
+      reads_kb    = desc_reads(kb);
+      seen_before = parity_at_other_fill;
+
+      generated = accepted_port[0] + accepted_port[1] + accepted_port[2];
+      pool_traffic(busy, index_a[1:0], busy_keys);
+      held_walk(3, kb, 60, release_at);
+      id = issue_key(3, ka, 1'b1, release_at + longint'(offset));
+      while (desc_reads(ka) == reads_ka && !done_latency.exists(id)) @(tick);
+      pool_traffic(1'b0, index_a[1:0], busy_keys);
+      wait_idle();
+      counts[0] += int'(accepted_port[0] + accepted_port[1] + accepted_port[2] - generated);
+
+      reached = parity_at_other_fill != seen_before;
+      if (desc_reads(ka) - reads_ka != 1 || desc_reads(kb) - reads_kb != 1) begin
+        fail($sformatf("%s: KA read its descriptor %0d times and KB %0d times, expected one walk each", what,
+                       desc_reads(ka) - reads_ka, desc_reads(kb) - reads_kb));
+      end
+      expect_walk({what, ": KB after its fill"}, 3, kb, random_offset(kb.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      expect_walk({what, ": KA after its walk"}, 3, ka, random_offset(ka.desc, 1'b1), 0, STATUS_OK, 1'b1);
+      counts[0] += 2;
+      counts[1] += 3;
+      counts[2] += 3;
+    endtask
+
     static task test_parity();
       key_t      key;
       key_t      busy_keys [$];
@@ -2560,6 +2612,7 @@ module atc_tb;
       string     mark;
       string     case5_at;
       string     case4_at;
+      string     other_at;
 
       program_ctx_base(48'h0000_4560_0000);
       ctx       = 12'h6D1;
@@ -2567,6 +2620,7 @@ module atc_tb;
       counts    = '{default: 0};
       case5_at  = "";
       case4_at  = "";
+      other_at  = "";
       for (int i = 0; i < 6; i++) begin
         write_expect(12'h030 + 12'(i * 4), 32'h0);
       end
@@ -2617,6 +2671,20 @@ module atc_tb;
         end
       end
 
+      // the same around a fill of another set, KA in sets 80 to 95
+      for (int pass = 0; pass < 16; pass++) begin
+        offset = (pass % 8) - 6;
+        mark   = "";
+        if (pass >= 8) begin
+          mark = "b";
+        end
+        parity_other_set(ctx, {7'(pass + 80), 2'(pass % 4)}, {7'(pass + 96), 2'(pass % 4)}, offset, pass >= 8,
+                         busy_keys, positions[(pass + 5) % 8], counts, reached);
+        if (reached) begin
+          other_at = {other_at, $sformatf(" %0d%s", offset, mark)};
+        end
+      end
+
       // a parity miss is a miss and a walk, never a fault
       read_counters(values);
       if (values[0] != counts[0] || values[1] != counts[1] || values[2] != counts[2] || values[4] != 0) begin
@@ -2626,12 +2694,17 @@ module atc_tb;
 
       $display("parity: model case 5 timing reached with KA sent at offsets:%s", case5_at == "" ? " none" : case5_at);
       $display("parity: model case 4 timing reached with KA sent at offsets:%s", case4_at == "" ? " none" : case4_at);
+      $display("parity: error at a fill of another set reached with KA sent at offsets:%s",
+               other_at == "" ? " none" : other_at);
       $display("parity: offsets marked b had the pool busy with hits of the other banks");
       if (case5_at == "") begin
         fail("no pass recorded a parity error in the cycle of a fill of the other way of its tag word (model case 5)");
       end
       if (case4_at == "") begin
         fail("no pass recorded a parity error after a fill of the other way of its tag word (model case 4)");
+      end
+      if (other_at == "") begin
+        fail("no pass recorded a parity error in the cycle of a fill of another set of its bank");
       end
     endtask
 

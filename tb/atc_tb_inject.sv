@@ -55,6 +55,11 @@ module atc_tb_inject;
           atc_tb.parity_after_fill_write++;
         end
       end
+      // a parity clear and a fill's valid-bit mark of another set in one cycle
+      if (atc_tb.dut.g_bank[b].u_bank.rec_error && atc_tb.dut.g_bank[b].u_bank.fill_write &&
+          atc_tb.dut.g_bank[b].u_bank.rec_lookup.set != atc_tb.dut.g_bank[b].u_bank.fill_entry.set) begin
+        atc_tb.parity_at_other_fill++;
+      end
     end
 
   end
