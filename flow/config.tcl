@@ -105,26 +105,39 @@ set tap_distance 25
 # ----------------------------------------------------------------------------
 
 set rail_width        0.018
-set mesh_width        1.6
-set mesh_pitch_m9     10.8
 
-# M8 straps lie on rails of their own net, so their offset is an even number
-# of rows and half their pitch an even number of rows as well.
-set mesh_width_m8     0.288
-set mesh_pitch_m8     10.8
-set mesh_offset_m8    5.4
-
-# Via arrays above M6 at the default pitch break V6 and V8 spacing. A stack
-# under a 1.6 um M9 strap would leave M7 pads 1.5 um wide, over the deck's
-# 0.64 um limit on M7 across its direction (M7.W.2), so each stack has at most
-# four columns of cuts.
-set mesh_cut_pitch    0.114
-set stack_columns     4
-
-# Bumps of each rail 50 um apart, 16 um pads, feeding the M9 straps beneath.
+# Bumps of each rail 50 um apart, 16 um pads. The M9 pitch is a fifth of the
+# bump pitch and the straps are offset so that every pad sits midway between
+# two straps of its own net. A strap without stacks lies midway between each
+# two, so the straps are 2.5 um apart, and 1.5 um wide to keep the table's
+# 1.0 um spacing of wide metal.
 set bump_layer        M9
 set bump_pitch        50.0
 set bump_pad          16.0
+set mesh_width        1.5
+set mesh_pitch_m9     10.0
+set mesh_offset_m9    2.5
+
+# M8 straps lie on rails of their own net, so their offset is an even number
+# of rows and half their pitch an even number of rows as well. Between the
+# rows they are narrow, to pass the other net's stacks on the next rails, and
+# close, to carry current across the M9 straps. Over the macros they are as
+# wide as the deck allows.
+set mesh_width_m8         0.288
+set mesh_pitch_m8         2.16
+set mesh_offset_m8        1.08
+set macro_strap_width     2.0
+set macro_strap_pitch     10.8
+set macro_strap_offset    5.4
+set macro_strap_clearance 0.2
+set macro_strap_spacing   1.0
+
+# Via arrays above M6 at the default pitch break V6 and V8 spacing. A stack
+# under a wide M9 strap would leave M7 pads over the deck's 0.64 um limit on
+# M7 across its direction (M7.W.2), so each stack has at most four columns of
+# cuts.
+set mesh_cut_pitch    0.114
+set stack_columns     4
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -20,11 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 along the rows. The M9 straps cross the rails and carry
 # via stacks down to M2. The M9 pitch is under the SRAM width, so each macro
-# is crossed by both nets.
-define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+# is crossed by both nets. The first strap is VSS.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9} -starts_with GROUND
 add_pdn_stripe  -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe  -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 4}]
+add_pdn_stripe  -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 -offset $mesh_offset_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $mesh_cut_pitch -max_columns $stack_columns
 
@@ -43,11 +43,6 @@ pdngen
 # M8 straps
 # ----------------------------------------------------------------------------
 
-# An M8 strap runs along the rails, so a wide one would cut the stacks of the
-# other net's rails under it along their whole length. Each M8 strap is
-# therefore drawn after the grid, narrow and centred on a rail of its own net,
-# where it joins that net's stacks under every M9 strap it crosses. It stops
-# short of any M8 shape of the other net.
 set block    [ord::get_db_block]
 set tech     [[ord::get_db] getTech]
 set m8       [$tech findLayer M8]
@@ -57,13 +52,212 @@ set core     [$block getCoreArea]
 set row_step [dbu 0.27]
 set first_vss [$core yMin]
 
+# Macro outlines.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Over the macro blocks there are no rails, so the M8 straps there are wide
+# and join every M9 strap of their net by a via array. Without them the M9
+# straps over a macro column carry its whole current to their ends, since a
+# bump feeds only the straps under its pad. Each strap runs on the rows' grid
+# across the macros, the channels between them and their halo, which holds a
+# fed M9 strap of each net. It stops there, because under it the other net's
+# rails would lose their stacks. Stacks in its way are taken out: every one
+# of the other net, and those of its own net that reach within the clearance
+# without lying inside it. The stacks of its own net that it covers keep
+# their M7 to M8 vias, which land on it, and give up their M8 to M9 vias to
+# the array.
+
+set wide_half [expr {[dbu $macro_strap_width] / 2}]
+set clearance [dbu $macro_strap_clearance]
+set margin    [dbu $macro_row_halo]
+
+# Layers that a supply shape touches.
+proc shape_layers {sbox} {
+  if {![$sbox isVia]} {
+    return [list [[$sbox getTechLayer] getName]]
+  }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Stack shapes of a net between M3 and M8, as {sbox layers centre y0 y1 x0 x1}.
+proc stack_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set layers [shape_layers $sbox]
+      if {[lindex $layers 0] in {M1 M2 M9} && [lindex $layers end] in {M1 M2 M9}} continue
+      set centre [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      lappend shapes [list $sbox $layers $centre [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+    }
+  }
+  return $shapes
+}
+
+# M9 straps of a net, as {x0 x1}.
+proc m9_straps {net} {
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# Spans of a strap at height y: the macros that hold it with their halo,
+# merged.
+proc macro_spans {y} {
+  set spans {}
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y - $::wide_half - $::clearance >= $y0 - $::margin && $y + $::wide_half + $::clearance <= $y1 + $::margin} {
+      lappend spans [list [expr {$x0 - $::margin}] [expr {$x1 + $::margin}]]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return [lmap span $merged {
+    list [expr {max([$::core xMin], [lindex $span 0])}] [expr {min([$::core xMax], [lindex $span 1])}]
+  }]
+}
+
+# One via array for each size of crossing, cut like the stacks' own M8 to M9 vias.
+set stack_via ""
+foreach via [$block getVias] {
+  if {[string match via8_9_* [$via getName]]} {
+    set stack_via $via
+    break
+  }
+}
+if {$stack_via eq ""} {
+  error "no M8 to M9 via in the stacks"
+}
+proc crossing_via {width height} {
+  set name array8_9_${width}_$height
+  set via [$::block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set params [$::stack_via getViaParams]
+  set cut    [$params getXCutSize]
+  set pitch  [expr {$cut + [$params getXCutSpacing]}]
+  set edge   [dbu 0.04]
+  set cols   [expr {($width - 2 * $edge - $cut) / $pitch + 1}]
+  set rows   [expr {($height - 2 * $edge - $cut) / $pitch + 1}]
+  set x_enclosure [expr {($width - ($cols - 1) * $pitch - $cut) / 2}]
+  set y_enclosure [expr {($height - ($rows - 1) * $pitch - $cut) / 2}]
+  $params setNumCutCols $cols
+  $params setNumCutRows $rows
+  $params setXTopEnclosure $x_enclosure
+  $params setYTopEnclosure $y_enclosure
+  $params setXBottomEnclosure $x_enclosure
+  $params setYBottomEnclosure $y_enclosure
+  set via [odb::dbVia_create $::block $name]
+  $via setViaParams $params
+  $via setViaGenerateRule [$::stack_via getViaGenerateRule]
+  return $via
+}
+
+set wide    0
+set arrays  0
+set removed 0
+set cleared {}
+set shapes_of [dict create VDD [stack_shapes [$block findNet VDD]] VSS [stack_shapes [$block findNet VSS]]]
+foreach {net_name other_name rail_offset} {VSS VDD 0 VDD VSS 1} {
+  set net    [$block findNet $net_name]
+  set straps [m9_straps $net]
+  set swire  [odb::dbSWire_create $net ROUTED]
+  set start  [expr {$first_vss + [dbu $macro_strap_offset] + $rail_offset * ([dbu [expr {$macro_strap_pitch / 2}]] + $row_step)}]
+  for {set y $start} {$y + $wide_half <= [$core yMax]} {incr y [dbu $macro_strap_pitch]} {
+    set y0 [expr {$y - $wide_half}]
+    set y1 [expr {$y + $wide_half}]
+    foreach span [macro_spans $y] {
+      lassign $span x0 x1
+
+      # stacks in the way, by their centre
+      set doomed {}
+      foreach {owner whole} [list $other_name 1 $net_name 0] {
+        foreach shape [dict get $shapes_of $owner] {
+          lassign $shape sbox layers centre shape_y0 shape_y1 shape_x0 shape_x1
+          if {$shape_y1 + $clearance <= $y0 || $shape_y0 - $clearance >= $y1} continue
+          if {$shape_x1 + $clearance <= $x0 || $shape_x0 - $clearance >= $x1} continue
+          if {!$whole && ("M8" ni $layers || ($shape_y0 >= $y0 && $shape_y1 <= $y1))} continue
+          dict set doomed $owner,$centre 1
+        }
+      }
+      foreach owner [list $other_name $net_name] {
+        foreach shape [dict get $shapes_of $owner] {
+          lassign $shape sbox layers centre
+          if {[dict exists $doomed $owner,$centre] && ![dict exists $cleared $sbox]} {
+            odb::dbSBox_destroy $sbox
+            dict set cleared $sbox 1
+            incr removed
+          }
+        }
+      }
+
+      odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+      incr wide
+
+      # one via array at each crossing with an M9 strap of its net
+      foreach strap $straps {
+        lassign $strap strap_x0 strap_x1
+        if {$strap_x0 < $x0 || $strap_x1 > $x1} continue
+        foreach shape [dict get $shapes_of $net_name] {
+          lassign $shape sbox layers centre shape_y0 shape_y1 shape_x0 shape_x1
+          if {$layers eq {M8 M9} && ![dict exists $cleared $sbox]
+              && $shape_x0 < $strap_x1 && $shape_x1 > $strap_x0 && $shape_y0 < $y1 && $shape_y1 > $y0} {
+            odb::dbSBox_destroy $sbox
+            dict set cleared $sbox 1
+          }
+        }
+        set via [crossing_via [expr {$strap_x1 - $strap_x0}] [expr {$y1 - $y0}]]
+        odb::dbSBox_create $swire $via [expr {($strap_x0 + $strap_x1) / 2}] $y STRIPE
+        incr arrays
+      }
+    }
+  }
+}
+puts "pdn: $wide M8 straps over the macros, $arrays M8 to M9 via arrays, $removed stack shapes cleared"
+
+# Between the rows, an M8 strap runs along the rails, so a wide one would cut
+# the stacks of the other net's rails under it along their whole length. Each
+# M8 strap there is narrow and centred on a rail of its own net, where it
+# joins that net's stacks under every M9 strap it crosses. It stops short of
+# any M8 shape of the other net, the wide straps included.
+
 # M8 shapes and vias of a net, which a strap of the other net must clear.
+# A wide strap keeps the wide spacing of the layer's table from a parallel
+# narrow one.
 proc m8_keepouts {net} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [[$sbox getTechLayer] getName] eq "M8"} {
-        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        set margin 0
+        if {![$sbox isVia] && [$sbox yMax] - [$sbox yMin] >= [dbu $::macro_strap_width]} {
+          set margin [expr {[dbu $::macro_strap_spacing] - $::spacing}]
+        }
+        lappend boxes [list [expr {[$sbox xMin] - $margin}] [expr {[$sbox yMin] - $margin}] \
+                            [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]]
       }
     }
   }
@@ -109,18 +303,6 @@ proc draw_piece {swire layer stacks x0 x1 y half} {
   return 0
 }
 
-# The SRAMs' supply stacks stand off the rails, so an M8 strap crossing a
-# macro would meet their M8 pads a few nanometres off its edge (spacing and
-# minimum step). The straps stop short of every macro; the M9 straps feed the
-# macros through their own stacks.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
 set drawn 0
 foreach {net_name other_name rail_offset} {VSS VDD 0 VDD VSS 1} {
   set net      [$block findNet $net_name]
@@ -149,6 +331,47 @@ foreach {net_name other_name rail_offset} {VSS VDD 0 VDD VSS 1} {
   }
 }
 puts "pdn: $drawn M8 strap pieces"
+
+
+# ----------------------------------------------------------------------------
+# M9 straps between the stacks
+# ----------------------------------------------------------------------------
+
+# Midway between two M9 straps of the grid lies one more strap, of the net of
+# its nearer neighbour, so that the nets alternate in pairs. It has no stacks,
+# so it takes no routing, and joins every M8 strap of its net that it crosses
+# by a via array. It halves the north-south resistance of the mesh, and puts
+# four straps of each net under a bump's pad.
+set m9      [$tech findLayer M9]
+set m9_half [expr {[dbu $mesh_width] / 2}]
+set split   0
+set joints  0
+foreach {net_name offset} [list VDD [expr {$mesh_offset_m9 + $mesh_pitch_m9 / 4}] VSS [expr {$mesh_offset_m9 + 3 * $mesh_pitch_m9 / 4}]] {
+  set net   [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set m8_shapes {}
+  foreach other_swire [$net getSWires] {
+    foreach sbox [$other_swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M8"} {
+        lappend m8_shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  for {set x [expr {[$core xMin] + [dbu $offset]}]} {$x + $m9_half <= [$core xMax]} {incr x [dbu $mesh_pitch_m9]} {
+    set x0 [expr {$x - $m9_half}]
+    set x1 [expr {$x + $m9_half}]
+    odb::dbSBox_create $swire $m9 $x0 [$core yMin] $x1 [$core yMax] STRIPE
+    incr split
+    foreach box $m8_shapes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$box_x0 > $x0 || $box_x1 < $x1} continue
+      set via [crossing_via [expr {$x1 - $x0}] [expr {$box_y1 - $box_y0}]]
+      odb::dbSBox_create $swire $via $x [expr {($box_y0 + $box_y1) / 2}] STRIPE
+      incr joints
+    }
+  }
+}
+puts "pdn: $split M9 straps between the stacks, $joints M8 to M9 via arrays"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
