@@ -34,6 +34,122 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# The chains were ordered by location before the tree existed, so two flops in
+# a row often hang on different leaves, and the skew between the leaves eats
+# the shift hop's hold slack. Each chain keeps its flops, its head, its end
+# flop and its lockup latch, and its clk_core flops between them are grouped
+# by leaf net, the groups in their mean order along the old chain.
+
+# scan inputs (or a lockup latch's D) that a net reaches through buffers
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend loads {*}[chain_loads [$output getNet]] }
+    } elseif {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc chain_cells {chain} {
+  set cells {}
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    lappend cells $inst
+    set net [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $cells
+}
+
+proc leaf_net {inst} { [[$inst findITerm CLK] getNet] getName }
+
+set reordered 0
+set leaf_hops_before 0
+set leaf_hops_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set cells [chain_cells $chain]
+
+  # the movable stretch: clk_core flops after any lockup latch, end flop kept
+  set first 0
+  foreach inst $cells {
+    incr first
+    if {[string match DLL* [[$inst getMaster] getName]]} break
+  }
+  if {$first == [llength $cells]} { set first 0 }
+  set stretch [lrange $cells $first end-1]
+  set last [lindex $cells end]
+
+  set groups [dict create]
+  set index 0
+  foreach inst $stretch {
+    dict lappend groups [leaf_net $inst] [list $index $inst]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    lappend ranked [list $mean [lmap member $members {lindex $member 1}]]
+  }
+  set order [concat {*}[lmap group [lsort -real -index 0 $ranked] {lindex $group 1}]]
+
+  set before [concat $stretch [list $last]]
+  set after  [concat $order [list $last]]
+  foreach list [list $before $after] name {leaf_hops_before leaf_hops_after} {
+    for {set k 1} {$k < [llength $list]} {incr k} {
+      if {[leaf_net [lindex $list $k-1]] ne [leaf_net [lindex $list $k]]} { incr $name }
+    }
+  }
+
+  # restitch the stretch from the net that fed its first scan input
+  set source [[[lindex $stretch 0] findITerm SI] getNet]
+  set dropped {}
+  foreach inst $after {
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old ne $source} { lappend dropped $old }
+    $scan_input disconnect
+    $scan_input connect $source
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $::block "[$inst getName]_QN"]
+    }
+    set source [$output getNet]
+  }
+  incr reordered [llength $order]
+
+  # buffers left with no load on the old hops go
+  foreach net $dropped {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads]} break
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+}
+puts "cts: $reordered scan flops regrouped by leaf, hops across leaves $leaf_hops_before before and $leaf_hops_after after"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock tree
 # ----------------------------------------------------------------------------
 
