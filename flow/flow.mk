@@ -163,11 +163,12 @@ check-final-cases: $(FINAL_DIR)/atc.def
 	  > $(REPORT_DIR)/case_signal_on_m8.txt 2>&1; test $$? -eq 1
 	grep -E '^FAIL' $(REPORT_DIR)/case_signal_on_m8.txt
 
-# The feed points for the drop analysis, to be pasted into the sign-off
-# configuration whenever the outline changes.
+# The feed points for the drop analysis, written into the sign-off
+# configuration whenever the M9 straps or the outline change.
 power-sources: $(FINAL_DIR)/atc.def
-	DEF=$< OUT=$(FINAL_DIR)/power_sources.toml $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
-	@cat $(FINAL_DIR)/power_sources.toml
+	DEF=$< OUT=signoff/atc.sources.toml COMMIT=$$(git rev-parse --short HEAD) \
+	  $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
+	@grep -c '"M9"' signoff/atc.sources.toml
 
 # The pin order tables for the neighbours, which doc/integration.rst
 # includes. Another layout may be named with the commit it was built at,

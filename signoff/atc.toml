@@ -2,7 +2,11 @@
 # atc.toml : Sign-off configuration of the ATC block
 # ============================================================================
 
-include = "signoff/atc.limits.toml"
+# The feed points of the drop analysis stand in a file of their own, which
+# the layout writes (make power-sources): bumps of each rail 50 um apart, the
+# two rails' arrays offset by half a pitch, each feeding the M9 straps of its
+# net under its 16 um pad.
+include = ["signoff/atc.limits.toml", "signoff/atc.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -68,92 +72,6 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# ----------------------------------------------------------------------------
-# Supply feed points
-# ----------------------------------------------------------------------------
-
-# Bumps of each rail 50 um apart, the two rails' grids offset by half a pitch,
-# each feeding the M9 straps of its net under its 16 um pad. The points are
-# written by 'make power-sources' from the final layout and must be written
-# again whenever the outline changes.
-[power.sources]
-VDD = [
-  ["M9", 21.060, 14.660],
-  ["M9", 10.260, 14.660],
-  ["M9", 64.260, 14.660],
-  ["M9", 118.260, 14.660],
-  ["M9", 107.460, 14.660],
-  ["M9", 172.260, 14.660],
-  ["M9", 161.460, 14.660],
-  ["M9", 215.460, 14.660],
-  ["M9", 269.460, 14.660],
-  ["M9", 258.660, 14.660],
-  ["M9", 21.060, 64.660],
-  ["M9", 10.260, 64.660],
-  ["M9", 64.260, 64.660],
-  ["M9", 118.260, 64.660],
-  ["M9", 107.460, 64.660],
-  ["M9", 172.260, 64.660],
-  ["M9", 161.460, 64.660],
-  ["M9", 215.460, 64.660],
-  ["M9", 269.460, 64.660],
-  ["M9", 258.660, 64.660],
-  ["M9", 21.060, 114.660],
-  ["M9", 10.260, 114.660],
-  ["M9", 64.260, 114.660],
-  ["M9", 118.260, 114.660],
-  ["M9", 107.460, 114.660],
-  ["M9", 172.260, 114.660],
-  ["M9", 161.460, 114.660],
-  ["M9", 215.460, 114.660],
-  ["M9", 269.460, 114.660],
-  ["M9", 258.660, 114.660],
-  ["M9", 21.060, 164.660],
-  ["M9", 10.260, 164.660],
-  ["M9", 64.260, 164.660],
-  ["M9", 118.260, 164.660],
-  ["M9", 107.460, 164.660],
-  ["M9", 172.260, 164.660],
-  ["M9", 161.460, 164.660],
-  ["M9", 215.460, 164.660],
-  ["M9", 269.460, 164.660],
-  ["M9", 258.660, 164.660],
-]
-VSS = [
-  ["M9", 37.260, 39.660],
-  ["M9", 91.260, 39.660],
-  ["M9", 145.260, 39.660],
-  ["M9", 134.460, 39.660],
-  ["M9", 188.460, 39.660],
-  ["M9", 242.460, 39.660],
-  ["M9", 231.660, 39.660],
-  ["M9", 285.660, 39.660],
-  ["M9", 37.260, 89.660],
-  ["M9", 91.260, 89.660],
-  ["M9", 145.260, 89.660],
-  ["M9", 134.460, 89.660],
-  ["M9", 188.460, 89.660],
-  ["M9", 242.460, 89.660],
-  ["M9", 231.660, 89.660],
-  ["M9", 285.660, 89.660],
-  ["M9", 37.260, 139.660],
-  ["M9", 91.260, 139.660],
-  ["M9", 145.260, 139.660],
-  ["M9", 134.460, 139.660],
-  ["M9", 188.460, 139.660],
-  ["M9", 242.460, 139.660],
-  ["M9", 231.660, 139.660],
-  ["M9", 285.660, 139.660],
-  ["M9", 37.260, 189.660],
-  ["M9", 91.260, 189.660],
-  ["M9", 145.260, 189.660],
-  ["M9", 134.460, 189.660],
-  ["M9", 188.460, 189.660],
-  ["M9", 242.460, 189.660],
-  ["M9", 231.660, 189.660],
-  ["M9", 285.660, 189.660],
-]
 
 # ----------------------------------------------------------------------------
 # Macros
