@@ -190,7 +190,9 @@ pin-order-doc: pin-order
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/atc
+SIGNOFF_OUT   ?= $(BUILD)/signoff/atc
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 # Every stage to GDS, then the project's own checks and the whole sign-off;
 # each runs even when an earlier one fails, and any failure fails the target.
@@ -198,8 +200,8 @@ signoff: $(FINAL_DIR)/atc.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory check-final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
-	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
 signoff-timing: $(FINAL_DIR)/atc.gds
-	signoff run signoff/atc.toml -D atc=$(ATC_DIR) --only slack,electrical --out $(SIGNOFF_OUT)-timing
+	signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)-timing
