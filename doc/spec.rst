@@ -247,6 +247,71 @@ macros' M4 supply pins. The static drop limit is 3% of the supply on each rail,
 at the workload's power with 4.0 mW for each 256x128, 2.0 mW for each 128x64 and
 2.5 mW for each 256x64 macro (53 mW of macros in all).
 
+The drop analysis runs at the typical corner, 0.70 V, so the limit is 21 mV
+on each rail. The current map at the workload's power (138.5 mW) is listed
+below.
+
+=============================  ==========  ============  ==========  =================
+Load                           Power (mW)  Current (mA)  Area (um2)  Density (uA/um2)
+=============================  ==========  ============  ==========  =================
+256x128 macro, each            4.0         5.7           1,404       4.1
+128x64 macro, each             2.0         2.9           361         7.9
+256x64 macro, each             2.5         3.6           702         5.1
+Standard cells                 85.5        122           44,712      2.7
+Bank block (four macros)       12.0        17.1          5,053       3.4
+=============================  ==========  ============  ==========  =================
+
+The chip feeds each rail from bumps 50 um apart in both directions, the two
+rails' arrays offset by half a pitch, each bump through a 16 um pad onto the
+M9 straps of its net beneath. A bump so serves 2,500 um2, about 7 mA of cells
+or 8.5 mA of a bank block. Where the core ends beyond the last bump row, the
+area grows to 50 x 70 um, and at a corner to 62.5 x 62.5 um (13 mA over a
+bank).
+
+The sign-off's rules give M8 and M9 0.401 ohm a square, and a cut 6.3 ohm on
+V8, 8.2 on V6 and V7 and 11.8 on V4 and V5. The deck allows M8 and M9 at most
+2.0 um wide, and straps over 1 um wide keep 1.0 um from parallel metal. Each
+layer of the mesh, spread over its pitch, is listed below as a sheet
+resistance in its own direction.
+
+=======================  ==========  ================  ==================
+Straps                   Width (um)  Pitch a net (um)  Sheet (ohm/square)
+=======================  ==========  ================  ==================
+M9, north-south          1.5 (two)   10.0              1.3
+M8 between the rows      0.288       2.16              3.0
+M8 over the macros       2.0         10.8              2.2
+=======================  ==========  ================  ==================
+
+Each 10 um of M9 holds two straps of each net 2.5 um apart. One has a via
+stack at every rail of its net, and the other has none, so it takes no
+routing track, and joins the M8 straps of its net by via arrays. The straps
+are placed so that every pad covers four straps of its net. Between the rows
+an M8 strap lies on a rail of its own net and passes the other net's stacks
+on the next rails. Over the macros there are no rails, and the M8 straps are
+as wide as the deck allows, with a via array at every crossing of an M9 strap
+of their net. They stop at the macros' halo, since under a wide strap the
+other net's rails would lose their stacks.
+
+The drop is shared out as listed below. Around a bump, a sheet of resistance
+R fed over a radius a (the four straps, a of about 5 um) and drawn from out to
+an equal-area radius r gives about I R (ln(r/a) - 1/2) / 2 pi. Beyond the last
+bump row, a strip of depth L adds J R L^2 / 2.
+
+=========================================  ==============  =========
+Part of the path                           Worst case      Drop (mV)
+=========================================  ==============  =========
+Spreading from a bump                      Corner bank     5
+Strip beyond the last bump row (45 um)     Tag column      7
+Stacks and M4 bars into a tag macro        2.9 mA          3
+Rails and stacks to a cell                                 1
+Sum                                                        16
+=========================================  ==============  =========
+
+The routed trials of the grid and their measured drops are recorded in the
+runs. The measured worst points are the tag macros beyond the last bump row,
+at 20.2 mV on VDD and 18.5 mV on VSS, so the estimate above is low there by
+about 4 mV.
+
 4 Clocking
 ==========
 
@@ -257,6 +322,11 @@ with an enable are behind an ``atc_clock_gate``, except those listed below. Port
 registers are kept within the sign-off port-skew window. The clk_csr tree is
 local to the AXI front end. In shift mode both clock ports are driven at
 200 MHz, and the clock gates are transparent while scan_en is 1.
+
+The 16 scan chains are cut from one curve through the placed flops, and once
+the tree is built each chain's clk_core flops are grouped by clock leaf. A
+shift hop then seldom crosses between leaves, whose skew would otherwise ask
+for a hold buffer on it.
 
 A gate cell takes about the area of a flop and saves one hold multiplexer per
 bit, so it gains nothing on a group of five bits or fewer. The groups that keep
