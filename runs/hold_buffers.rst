@@ -152,7 +152,16 @@ padding, mem_rsp_data[17] without it) and on a shift hop with the port delay
 cells. The worst setup path is a multiply of a distribution pipeline in
 every run. The port delay cells passed the sign-off's electrical check too.
 
-4. Not tried or not checked
+4. Decision
+===========
+
+The flow takes the chains regrouped by leaf, which removes the largest cause
+where it arises and leaves hold at FF with the most margin (+9.1 ps). The
+padding limit would save another 1,674 buffers, but it thins hold at FF to
++5.1 ps and rests on an option of the router's own. The port delay cells
+cost 50 ps of setup. Neither is taken.
+
+5. Not tried or not checked
 ===========================
 
 - The hold margin was kept at 10 ps. In the baseline, 4,302 of the 4,589
