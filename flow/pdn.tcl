@@ -362,9 +362,22 @@ foreach {net_name offset} [list VDD [expr {$mesh_offset_m9 + $mesh_pitch_m9 / 4}
     set x1 [expr {$x + $m9_half}]
     odb::dbSBox_create $swire $m9 $x0 [$core yMin] $x1 [$core yMax] STRIPE
     incr split
-    foreach box $m8_shapes {
+    # A narrow strap may run inside a wide one, which has the array already.
+    set joined {}
+    foreach box [lsort -integer -decreasing -index 4 [lmap box $m8_shapes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      list {*}$box [expr {$box_y1 - $box_y0}]
+    }]] {
       lassign $box box_x0 box_y0 box_x1 box_y1
       if {$box_x0 > $x0 || $box_x1 < $x1} continue
+      set inside 0
+      foreach range $joined {
+        if {$box_y0 < [lindex $range 1] && $box_y1 > [lindex $range 0]} {
+          set inside 1
+        }
+      }
+      if {$inside} continue
+      lappend joined [list $box_y0 $box_y1]
       set via [crossing_via [expr {$x1 - $x0}] [expr {$box_y1 - $box_y0}]]
       odb::dbSBox_create $swire $via $x [expr {($box_y0 + $box_y1) / 2}] STRIPE
       incr joints
