@@ -25,14 +25,29 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `layout_first`_ (margins)      sign-off timing  +62.4      0.0        +4.9      0         0      16,422
 `layout_first`_ (c917e4b)      sign-off         +55.8      0.0        +4.9      0         0      16,415
 `views`_ (f509606)             hand-off views   +45.6      0.0        +7.3      --        --     --
+`hold_buffers`_ (9ee8a3f)      sign-off timing  +55.8      0.0        +4.9      --        0      16,415
+`hold_buffers`_ (by leaf)      sign-off timing  +85.8      0.0        +9.1      --        0      16,089
+`hold_buffers`_ (padding off)  sign-off timing  +98.4      0.0        +5.1      --        0      15,991
+`hold_buffers`_ (port delay)   sign-off timing  +48.8      0.0        +7.1      --        0      15,952
+`power_grid`_ (grid 3)         detailed route   +74.9      0.0        +10.0     --        78     --
+`power_grid`_ (grid 4)         detailed route   +29.6      0.0        +10.7     --        4      --
+`power_grid`_ (grid 5)         detailed route   +28.9      0.0        +10.7     --        2,964  --
+`power_grid`_ (94df569)        detailed route   +28.9      0.0        +10.7     --        0      --
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
 .. _layout_first: layout_first.rst
 .. _views: views.rst
+.. _hold_buffers: hold_buffers.rst
+.. _power_grid: power_grid.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
-own parasitics and SDC.
+own parasitics and SDC. The power grid rows give the router's slack on the
+global routes, and the markers that detailed routing left: on grid 3 the wide
+M8 straps' spacing to the narrow ones, on grid 4 four M8 notches at the end
+of a wide strap, which grid 5's narrower M9 straps no longer make, and on
+grid 5 two overlapping V8 arrays at each crossing of an M9 strap without
+stacks with a wide M8 strap, mended at 94df569.
 
 The number of distribution pipelines was set from the first synthesis at
 two, three and four pipelines; see `sizing`_.
