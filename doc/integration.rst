@@ -72,8 +72,9 @@ block's drop again with its own feed points.
 The specification's limit of 3% per rail is the block's own static drop,
 from ideal bumps to the cells and macros. The drop of the chip above the bumps
 (package, bumps and any chip grid) adds to it and must be budgeted by the chip.
-The block's measured figure is given in the README's targets table, since the
-final figure comes from the release run.
+The block's own drop in the release run (layout of commit 94df569) is 2.89%
+on VDD and 2.64% on VSS, at the tag macros, so the chip's drop above the bumps
+must stay within what its own budget leaves after the block's share.
 
 3 Clocks
 ========
@@ -113,15 +114,14 @@ arcs of the pin, indexed by the transition at the pin. A chip clock tree that
 balances the block's clock pins against the neighbours' registers must take
 this latency as the pins' insertion delay, because the port budgets of section
 5 count from the clock's arrival at the block's port registers. The figures
-below (ps) are read from the models described in the run record of the
-hand-off views, at a rising input with 20 ps transition. They come from a
-layout before the final one, and the released models hold the final figures.
+below (ps) are read from the released models (layout of commit 94df569), at a
+rising input with 20 ps transition.
 
 ========  ======  ======  ======  ======  ======  ======
 Clock     SS min  SS max  TT min  TT max  FF min  FF max
 ========  ======  ======  ======  ======  ======  ======
-clk_core  151.9   230.3   120.4   180.6   104.3   156.8
-clk_csr   173.8   185.0   135.5   144.1   115.4   122.7
+clk_core  155.5   240.4   124.8   188.4   108.0   161.4
+clk_csr   152.7   169.3   119.5   131.9   101.8   112.1
 ========  ======  ======  ======  ======  ======  ======
 
 4 Resets

@@ -4,16 +4,16 @@ atc,bench_hit_latency_cycles,15
 atc,bench_hit_latency_spread_cycles,0
 atc,bench_passthrough_latency_cycles,2
 atc,bench_sustained_lookups_per_cycle,1.941
-atc,cell_area_um2,16414.6
+atc,cell_area_um2,16029.8
 atc,core_area_um2,60242.2
 atc,die_area_um2,62411.7
 atc,excepted_endpoints,0
 atc,exceptions,2
-atc,hold_slack_ns,0.004913
+atc,hold_slack_ns,0.004969
 atc,period_ns,0.8889
-atc,power_mw,138.477
-atc,setup_slack_ns,0.055762
+atc,power_mw,138.447
+atc,setup_slack_ns,0.040097
 atc,sustained_rate_ratio,1.07833
-atc,synth_cells,86539
-atc,timed_endpoints,109774
-atc,wire_length_um,967255
+atc,synth_cells,86111
+atc,timed_endpoints,109770
+atc,wire_length_um,1.02956e+06
