@@ -33,6 +33,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `power_grid`_ (grid 4)         detailed route   +29.6      0.0        +10.7     --        4      --
 `power_grid`_ (grid 5)         detailed route   +28.9      0.0        +10.7     --        2,964  --
 `power_grid`_ (94df569)        detailed route   +28.9      0.0        +10.7     --        0      --
+`release`_ (94df569)           sign-off         +40.1      0.0        +5.0      0         0      16,030
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -40,6 +41,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _views: views.rst
 .. _hold_buffers: hold_buffers.rst
 .. _power_grid: power_grid.rst
+.. _release: release.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the

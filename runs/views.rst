@@ -104,6 +104,22 @@ Clock-to-output, early      mem_req_valid           -0.3    -0.1    -0.1
 The fast model gives the fast clock-to-output (eng0_rsp_valid 265.2 ps at FF
 against 480.5 at SS), so each model holds its own corner's delays.
 
+The views were built again by ``make views`` from the release layout (commit
+94df569) and compared at the same ports. The largest differences of that
+comparison are listed below (model less block, ps). The hold at
+eng2_rsp_ready keeps the cause of section 4.1, and mem_rsp_valid no longer
+shows it.
+
+==========================  ======================  ======  ======  ======
+Quantity                    Port                    SS      TT      FF
+==========================  ======================  ======  ======  ======
+Setup                       pt_in_data[287]         +1.3    +1.7    +1.5
+Hold                        eng2_rsp_ready          +5.6    +4.7    +1.1
+Hold, all other ports       pt_in_data[287]         -1.6    -1.6    -1.9
+Clock-to-output, late       pass-through, engine    +0.5    +0.5    +0.6
+Clock-to-output, early      pass-through, engine    -0.5    -0.3    -0.2
+==========================  ======================  ======  ======  ======
+
 4. Differences
 ==============
 
