@@ -121,8 +121,8 @@ The behaviour of each reset alone is given below.
 Reset             Effect
 ================  ===========================================================================
 rst_core_n alone  Clears all lookup, walk, cache and register state (valid bits, counters,
-                  context table base, shootdown state). Lookups and walks in flight are
-                  dropped and never answered. Every eng<i>_req_ready, mem_rsp_ready and the
+                  context table base, shootdown state, parity status). Lookups and walks in
+                  flight are dropped and never answered. Every eng<i>_req_ready, mem_rsp_ready and the
                   CSR port's readys fall within four cycles of the first edge that samples
                   the reset, and stay 0 until the block has left it; a lookup accepted in
                   those first cycles is dropped like any other in flight. A CSR command in
@@ -312,12 +312,14 @@ performed there.
 
 The registers are listed below. A write to a read-only register is ignored and
 answered OKAY. An access to any other address is answered SLVERR; a read then
-returns 0.
+returns 0. The block exists in two revisions, which differ only in the ID value
+and in PARITY_STATUS, present from revision 2 on. In revision 1 an access to
+0x04C is answered SLVERR like any other unused address.
 
 ======  ===============  ======  ==========  ====================================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ====================================================
-0x000   ID               RO      0x41544301  Constant
+0x000   ID               RO      see below   [31:8] 0x415443, [7:0] revision (1 or 2)
 0x004   CONFIG           RO      0x00081002  [3:0] distribution pipelines (2), [15:8] credits
                                              per port (16), [23:16] walks (8)
 0x010   CTX_BASE_LO      RW      0           [31:15] CTX_BASE bits 31:15; [14:0] read 0
@@ -333,12 +335,32 @@ Offset  Name             Access  Reset       Fields
 0x040   CNT_FAULTS       RW      0           Walks ended with a fault
 0x044   CNT_WALK_BUSY    RW      0           Sum over cycles of the walks active
 0x048   WALKS_ACTIVE     RO      0           [3:0] walks active now
+0x04C   PARITY_STATUS    RW1C    0           [3:0] parity error seen in a cached descriptor, one
+                                             bit a bank; [31:4] read 0. Revision 2 only
 ======  ===============  ======  ==========  ====================================================
 
-Byte strobes apply to CTX_BASE_LO and CTX_BASE_HI. Any write to SD_CMD starts a
-shootdown (strobes ignored). Any write to a counter clears it. The counters are
-32 bits wide and wrap. A lookup that misses is counted once in CNT_MISSES when it
-leaves its bank; lookups that wait for another walk are not counted in CNT_WALKS.
+The ID register reads 0x41544301 in revision 1 and 0x41544302 in revision 2.
+
+Byte strobes apply to CTX_BASE_LO, CTX_BASE_HI and PARITY_STATUS. Any write to
+SD_CMD starts a shootdown (strobes ignored). Any write to a counter clears it. The
+counters are 32 bits wide and wrap. A lookup that misses is counted once in
+CNT_MISSES when it leaves its bank; lookups that wait for another walk are not
+counted in CNT_WALKS.
+
+7.3 Parity status
+-----------------
+
+Bit b of PARITY_STATUS is set when bank b finds a parity error in a descriptor
+read from its cache (bank selection, section 3.2). It is set whether
+or not the way is then invalidated, and the lookup is walked as before, so the
+error also counts once in CNT_MISSES. A write with byte strobe 0 set clears each
+bit that is written 1; bits written 0, and every bit of a write with byte strobe
+0 clear, are left as they are. When a clear and a new error of the same bank
+meet in one cycle, the bit stays set. Like every core register, the value is
+read, and the clear takes effect, at the time the access is performed at the
+core. The core reset clears the register; the CSR reset alone does not change
+it. Parity errors in descriptors fetched from memory are not recorded here: they
+end their walk with the status PARITY.
 
 8 Shootdown
 ===========
@@ -402,7 +424,8 @@ CSR access against a core reset                       A command in flight is ans
 CSR access against a CSR reset                        The transaction is aborted without a response; a command handed to
                                                       the core completes there and its answer is dropped.
 Parity error in a cached descriptor                   The way is invalidated and the lookup is walked; the engine sees the
-                                                      walked result.
+                                                      walked result. In revision 2 the bank's PARITY_STATUS bit is set.
+PARITY_STATUS clear against a new error (rev. 2)      The new error wins: the bit stays set.
 Parity error in a fetched descriptor                  PARITY to every lookup of that walk; nothing cached.
 Memory response with an error                         MEMERR to every lookup of that walk; nothing cached.
 Memory responses out of order                         Matched by id; the order of walk completion is free.
