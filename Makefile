@@ -17,6 +17,7 @@ all: bench
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 -include model/model.mk
 -include perf/perf.mk
 -include tests/checks.mk

@@ -196,11 +196,24 @@ SIGNOFF_FLAGS ?=
 
 # Every stage to GDS, then the project's own checks and the whole sign-off;
 # each runs even when an earlier one fails, and any failure fails the target.
-signoff: $(FINAL_DIR)/atc.gds
+signoff-atc: $(FINAL_DIR)/atc.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory check-final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	  exit $$status
+
+# Every level: revision 1 and its sign-off, and beside it the ECO of
+# revision 2 on the routed revision 1 layout, with its own sign-off.
+signoff: $(FINAL_DIR)/atc.gds
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1 & first=$$!; \
+	  $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 || status=1; \
+	  wait $$first || status=1; \
+	  for level in atc atc-eco1; do \
+	    echo "== $$level"; grep -E '^(PASS|FAIL|OPEN) |SIGNOFF |failed|^ci:|case ' $(BUILD)/signoff/$$level.log | tail -n 40; \
+	  done; \
 	  exit $$status
 
 signoff-timing: $(FINAL_DIR)/atc.gds

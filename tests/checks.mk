@@ -34,7 +34,7 @@ expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
 
 check-fourstate: $(SYNTH_DIR)/atc.v
 	@status=0; \
-	  tests/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl || status=1; \
+	  DESIGN_JSON=$(DESIGN_JSON) tests/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl || status=1; \
 	  tests/fourstate.sh $(CHECK_DIR)/fourstate_synth $(SYNTH_DIR)/atc.v || status=1; \
 	  exit $$status
 

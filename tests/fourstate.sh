@@ -5,6 +5,7 @@
 
 # usage: tests/fourstate.sh OUTPUT_DIR rtl [RTL_EDIT.sed]
 #        tests/fourstate.sh OUTPUT_DIR NETLIST.v
+# Environment: DESIGN_JSON (design.json), whose files are the RTL
 
 set -euo pipefail
 
@@ -18,7 +19,7 @@ list=$output/files.f
 {
   echo "+incdir+tests"
   if [ "$design" = rtl ]; then
-    rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
     changed=0
     for file in $rtl_files rtl/models/*.sv tb/models/icg_cell.sv; do
       if [ -n "$edit" ]; then
