@@ -89,18 +89,61 @@ integration notes and the constraints.
 =====  ==========================================  ========  ==========================================  ==========================================
 Case   Failing case                                Severity  Fix                                         Covered by
 =====  ==========================================  ========  ==========================================  ==========================================
-R2-1   A queued miss replayed through its bank     Serious   No miss is replayed through a bank. A miss  make model (DR5_NO_REPLAY); coldstart run;
+SR-1   A queued miss replayed through its bank     Serious   No miss is replayed through a bank. A miss  make model (DR5_NO_REPLAY); coldstart run;
        waits for the compare stage, which holds a            whose key was filled after its tag read     model case 12
        miss waiting for the full miss queue, so              parks on the lingering walk or walks again
        neither moves
-R2-2   A walk freed when the bank takes its fill   Serious   A walk is freed only when its fill has      make model (DR5_WALK_FREE); faults run,
+SR-2   A walk freed when the bank takes its fill   Serious   A walk is freed only when its fill has      make model (DR5_WALK_FREE); faults run,
        still has lookups parked on it, which are             been taken, no entry is parked on it and    misses of one key sharing a walk; model
        never answered                                        16 cycles have passed since it ended        case 13
-R2-3   A CSR reset alone after an odd number of    Serious   The request toggle and the held command     reset run (odd and even command counts,
+SR-3   A CSR reset alone after an odd number of    Serious   The request toggle and the held command     reset run (odd and even command counts,
        commands issues a phantom command                     survive a CSR reset alone and are cleared   the last a shootdown)
                                                              only when both domains are in reset
-R2-4   No skew is allowed between the clk_core     Serious   The integration notes bound the skew of     Integration notes, section 3.1; the
+SR-4   No skew is allowed between the clk_core     Serious   The integration notes bound the skew of     Integration notes, section 3.1; the
        and clk_csr ports, so any skew at the chip            clk_csr against clk_core (30 ps early and   functional constraints (55 ps setup and 38
        breaks the one-period paths between the               late), and the constraints add it to the    ps hold uncertainty between the two
        two clocks                                            uncertainty of every crossing path          clocks); chip timing
+=====  ==========================================  ========  ==========================================  ==========================================
+
+3 Review of revision 2
+======================
+
+The plan of revision 2, an engineering change on the released layout that adds
+the PARITY_STATUS register, was read against the requirements and the released
+RTL by a reader who had no part in it. The cases found sound were each reset
+alone, an access in the first cycle after a reset, set against clear, the
+timing of the bank-to-CSR wires and fill against the frozen layout. The
+findings are listed below.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+R2-1   The five new flops sit together in the CSR  Serious   One new flop into each of five shortest     Floorplan and scan check, scan shift and
+       logic, so the nearest chain takes all five            chains, before a flop of the chain, never   four-state runs on the ECO layout (make
+       and grows from 1,597 to 1,602 flops, and a            after its last flop                         eco-checks)
+       flop without a reset after a chain's last
+       flop leaves scan_out unknown
+R2-2   The incremental route moves neighbours and  Serious   Every endpoint timed at both corners on     ECO stage 6_3_repair; the revision 2
+       clock wires, new clock pins delay their               extracted parasitics after the route, and   sign-off's slack and corners groups
+       leaf, and revision 1 has 5 ps of hold at              every one below the margin repaired
+       FF on mem_rsp_data[92] beside the CSR
+       logic
+R2-3   The copied cones of ack_rdata[3:0] and      Serious   The dead gates are swept and listed under   The revision 2 sign-off's frozen check and
+       ack_err leave the old cones driving                   the frozen table's exceptions, with         goals
+       nothing: sweeping them fails "no start                cells_removed bounded
+       cell removed", keeping them leaves dead
+       logic
+R2-4   A cached-descriptor parity error can only   Minor     The set path rests on the parity run and    Parity run in both simulators; mutants of
+       be made by flipping a macro bit through               on equivalence, and a surviving mutant is   the revision 2 configuration; equivalence
+       the hierarchy, which the sign-off's bench             listed with its reason                      of the ECO netlist
+       cannot do, so a mutant holding
+       PARITY_STATUS at 0 survives
+R2-5   Repair upsizes a far driver (bank 3's       Minor     Start cells LOCKED around legalization and  Frozen figures of the revision 2 sign-off
+       rec_error flop, about 300 um from the CSR             kept at their size during repair; a new     (cells_moved 0)
+       logic), which is then legalized off its               buffer beside each far driver
+       site
+R2-6   Synthesizing the patched copy in the        Minor     The copy is synthesized and laid out in     make signoff from a fresh clone
+       revision 1 folder would rebuild revision 1            folders of its own, and make signoff runs
+       from revision 2, since every stage is                 both sign-offs
+       stamped on the synthesized netlist
 =====  ==========================================  ========  ==========================================  ==========================================
