@@ -127,6 +127,21 @@ eco-equiv: $(ECO_FINAL)/atc.v
 	  > $(ECO_DIR)/equiv/final.log 2>&1)
 
 # ----------------------------------------------------------------------------
+# Hand-off views of revision 2
+# ----------------------------------------------------------------------------
+
+ECO_VIEWS := VIEWS_DIR=$(ECO_DIR)/views VIEW_LEVEL=atc-eco1 VIEW_FROM=$(ECO_FINAL) \
+             FINAL_DB=$(ECO_PNR)/6_4_fill.odb TIMES_FILE=$(ECO_DIR)/times.txt
+
+.PHONY: eco-views eco-views-compare
+
+eco-views: $(ECO_FINAL)/atc.gds
+	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-compare: eco-views
+	@$(MAKE) --no-print-directory views-compare $(ECO_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Sign-off of revision 2
 # ----------------------------------------------------------------------------
 

@@ -17,10 +17,29 @@ set rules $platform/rcx_patterns.rules
 
 # The route moves neighbours and clock wires and the new clock pins load
 # their leaves, so every endpoint, old or new, is judged here.
+# The worst path into each new or changed register, at each corner.
+source $::env(ECO_CONES)
+proc report_changed_paths {} {
+  set pins [get_pins [lmap entry $::eco_registers {expr {"[lindex $entry 0]/D"}}]]
+  foreach corner [dict keys $::corners] {
+    foreach delay {max min} {
+      puts "timing: changed registers, $delay, corner $corner"
+      report_checks -path_delay $delay -scenes $corner -to $pins -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+    }
+  }
+}
+
+# The extraction reaches the timer through a SPEF file, read for each corner.
 proc report_routed_timing {label} {
+  set spef $::env(STAGE_OUT)_extracted.spef
   extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $spef
+  }
   puts "timing: $label"
   report_stage_timing
+  report_changed_paths
   foreach corner [dict keys $::corners] {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
     report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end -digits 1

@@ -44,8 +44,9 @@ FORCE:
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Runs a step and adds its wall time to the table of stage times.
+TIMES_FILE ?= $(ATC_DIR)/times.txt
 timed = @mkdir -p $(ATC_DIR) $(@D); start=$$(date +%s); $(2); status=$$?; \
-  printf "%-16s %6d s  %s\n" $(1) $$(( $$(date +%s) - start )) "$$(date +%H:%M:%S)" >> $(ATC_DIR)/times.txt; \
+  printf "%-16s %6d s  %s\n" $(1) $$(( $$(date +%s) - start )) "$$(date +%H:%M:%S)" >> $(TIMES_FILE); \
   if [ $$status -ne 0 ]; then echo "$(1) failed, see its log"; fi; exit $$status
 
 $(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/atc_func.sdc

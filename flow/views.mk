@@ -2,11 +2,15 @@
 # views.mk : Hand-off views built from the final layout
 # ============================================================================
 
+# A layout other than revision 1's is named by VIEW_LEVEL, VIEW_FROM (its
+# final folder) and FINAL_DB (its filled database).
 VIEWS_DIR     ?= $(ATC_DIR)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEW_CORNERS  := SS TT FF
 VIEW_MODES    := func shift
-FINAL_DB      := $(PNR_DIR)/5_3_fill.odb
+VIEW_LEVEL    ?= atc
+VIEW_FROM     ?= $(FINAL_DIR)
+FINAL_DB      ?= $(PNR_DIR)/5_3_fill.odb
 LAYOUT_COMMIT := $(shell git rev-parse HEAD)
 TIMER         := sta -no_splash -exit
 
@@ -20,7 +24,7 @@ views: $(VIEW_FILES)
 
 # The layout's commit goes into the header of every view whose format has
 # comments (the GDS has none).
-commit_line = layout of atc at commit $(LAYOUT_COMMIT)
+commit_line = layout of $(VIEW_LEVEL) at commit $(LAYOUT_COMMIT)
 
 # Fails where a written SDC sources a file, or can't be read.
 sdc_self_contained = { grep -n -E '^[[:space:]]*source[[:space:]]' $(1); test $$? -eq 1 || \
@@ -30,11 +34,11 @@ sdc_self_contained = { grep -n -E '^[[:space:]]*source[[:space:]]' $(1); test $$
 # GDS and netlist
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/atc.gds: $(FINAL_DIR)/atc.gds
+$(VIEWS_DIR)/atc.gds: $(VIEW_FROM)/atc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/atc.v: $(FINAL_DIR)/atc.v
+$(VIEWS_DIR)/atc.v: $(VIEW_FROM)/atc.v
 	@mkdir -p $(@D)
 	{ echo "// $(commit_line)"; cat $<; } > $@
 
