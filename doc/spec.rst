@@ -481,3 +481,113 @@ Both are now behind an ``atc_clock_gate``, enabled by the response handshake and
 by the load of the request. The behaviour is unchanged, and every testbench run
 writes the same log as before. The synthesized netlist has 86,129 cells against
 86,557 before, and the outline stays as frozen.
+
+8 Revision 2
+============
+
+8.1 Change
+----------
+
+Revision 2 gives software sight of parity errors in cached descriptors. In
+revision 1 a bank that finds one invalidates the way and walks the lookup, and
+the error shows only as one more miss in CNT_MISSES. Revision 2 adds the
+PARITY_STATUS register and the revision number 2 in the ID register, as the
+interface specification gives them (sections 7.2 and 7.3), and changes nothing
+else: hit latency, throughput, counters, the pass-through bus, the ports and
+the pin order are those of revision 1.
+
+Each bank brings its record-stage error flag (``rec_error``, the register that
+also pushes the parity miss) out to the CSR registers. There one bit per bank
+is set by that flag, which a write of 1 with byte strobe 0 clears, the set
+taking precedence. A sixth address-decode register selects the new word. The
+four status bits keep a plain enable, like the other groups of five bits or
+fewer in section 4. The read data bits 3:0 (ID and status) and the error
+answer (the new legal address) are the only existing registers whose next
+state changes.
+
+8.2 How it is made
+------------------
+
+Revision 2 is an engineering change on the routed revision 1 database, so that
+the placement, clock trees, power grid and nearly all wires that were signed
+off stay as they are. The revision 1 RTL and layout scripts are unchanged and
+``make`` still builds the revision 1 database as released. The RTL, testbench
+and model changes are a patch, ``eco/revision2.patch``, which ``make eco-src``
+applies to a copy of the sources in the ECO build folder. The copy is
+synthesized there, with the synthesis script of revision 1, as the source of
+the ECO's gates and as the reference of its equivalence checks. Every revision
+1 stage is stamped on the revision 1 netlist alone.
+
+No tool computes the functional patch. The ECO, ``make eco``, runs these
+stages on the routed revision 1 database before fill.
+
+===========  ====================================================================
+Stage        Work
+===========  ====================================================================
+6_1_eco      The fan-in cones of the new registers and of the registers listed in
+             ``eco/registers.txt`` are copied from the synthesized copy, back to
+             registers, clock gates, macros and ports, which both netlists share
+             by name (``flow/eco_cones.py``). The old cones' gates that then
+             drive nothing are swept. The new flops are made scan flops, clocked
+             from the nearest leaf of their clock and enabled from the nearest
+             scan enable. New cells are placed near their loads, a driver more
+             than 40 um from its new loads gets a buffer beside itself, and new
+             cells alone are legalized while every start cell is LOCKED. Repair
+             of the new nets may add buffers and size new cells only. Nets whose
+             pins changed lose their wires and are routed globally in increments.
+6_2_route    Detailed routing of the changed nets.
+6_3_repair   Every endpoint, old and new, timed at both corners on extracted
+             parasitics; below 5 ps of setup or hold margin it is repaired with
+             new buffers, legalized and routed again in the same way.
+6_4_fill     Filler cells, final netlist and DEF, then GDS.
+===========  ====================================================================
+
+The five new flops go one into each of five of the shortest scan chains,
+before the nearest flop of that chain whose clock and whose predecessor's clock
+come from the same root, so that no chain changes clock and no chain ends on a
+new flop. The chains then hold 1,597 or 1,598 flops, as before. The shortest
+chains run through the banks and the walker, up to 255 um from the CSR
+registers, so both hops of each insertion get a buffer beside their driver.
+
+8.3 Bounds of the change
+------------------------
+
+The sign-off configuration of revision 2 compares the ECO layout with the
+routed revision 1 layout before fill. Ports, pins, pin order, outline and the
+place of every start cell must be kept. The bounds on the figures were set
+from the patch before the first sign-off run of revision 2.
+
+==============  =====  =========================================================
+Figure          Bound  Derivation
+==============  =====  =========================================================
+cells_moved     0      Start cells are LOCKED whenever cells are legalized
+cells_removed   79     Every cell of the five changed registers' old cones in
+                       the revision 1 layout
+cells_added     246    5 new flops and 74 gates of the copied cones, one far
+                       buffer for each of the 78 leaf nets and two for each of
+                       the 5 scan insertions (88), and one repair buffer for
+                       each new flop and gate (79)
+==============  =====  =========================================================
+
+The swept cells are listed by name in the configuration's frozen table. That
+list is generated from the ECO's record (``make eco-removed``).
+
+8.4 Verification
+----------------
+
+The patched testbench checks ID and PARITY_STATUS in the csr and reset runs of
+the sign-off's bench: values, OKAY answers, bits 31:4, no bit set without an
+error, and an access to both in the first cycle after each reset alone. The
+parity run, which flips stored bits through the macro model's hierarchy, checks
+each bank's bit set by an injected error, the clear by a write of 1, a write of
+0 and a write without byte strobe 0, a clear that meets a new error of its bank,
+the CSR reset alone keeping the bits and the core reset clearing them. The
+revision 1 bench is unchanged and passes on revision 1.
+
+The set path can be exercised only by the parity run, which the sign-off's
+bench and mutant runs leave out. A mutant there that survives is listed in the
+sign-off record of revision 2 with that reason, and the set path rests on the
+parity run and on the equivalence of the ECO netlist with the synthesized copy.
+The project's checks (floorplan and scan, four-state, SLVT share, clock trees,
+scan shift and equivalence with the patched RTL) run on the ECO layout as on
+revision 1.
