@@ -42,6 +42,14 @@ step bench make bench
 step bench-sim make bench-sim
 
 # ----------------------------------------------------------------------------
+# Revision 2: lock, design and bench on the patched copy, both simulators
+# ----------------------------------------------------------------------------
+
+step eco-function bash -c "make eco-src && signoff run signoff/atc_eco1.toml --only lock,design,bench -D eco=$BUILD/eco1 --out $BUILD/signoff/ci-eco1"
+step eco-bench make eco-bench
+step eco-bench-sim make eco-bench-sim
+
+# ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
 # ----------------------------------------------------------------------------
 
