@@ -22,7 +22,7 @@ ECO_COMMON   := flow/config.tcl flow/setup.tcl flow/eco_config.tcl flow/eco_comm
 ifneq ($(abspath $(ATC_DIR)),$(abspath $(ECO_DIR)))
 
 .PHONY: eco eco-src eco-synth eco-gds eco-bench eco-bench-sim eco-checks eco-check-final eco-equiv \
-        eco-removed signoff-atc signoff-eco1
+        eco-removed eco-images signoff-atc signoff-eco1
 
 eco-src: $(ECO_DESIGN)
 eco:     $(ECO_FINAL)/atc.def
@@ -94,6 +94,17 @@ $(ECO_FINAL)/atc.gds: $(ECO_FINAL)/atc.def flow/gds_merge.py
 eco-removed: $(ECO_PNR)/6_1_eco.odb
 	python3 flow/eco_removed.py $(ECO_PNR)/6_1_eco_eco.txt $$(git rev-parse --short HEAD) > signoff/atc_eco1.removed.toml
 	@grep -c '^  "' signoff/atc_eco1.removed.toml
+
+# Pictures: the routed ECO layout, and the cells that the ECO added over the
+# start layout (added flops blue, other added cells red).
+eco-images: $(ECO_FINAL)/atc.def
+	@mkdir -p $(ECO_DIR)/reports
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(ECO_DIR)/reports/atc_eco1_routed_full.png $(VIEWER) flow/layout_image.tcl \
+	  > $(ECO_DIR)/reports/layout_image.log 2>&1
+	convert $(ECO_DIR)/reports/atc_eco1_routed_full.png -resize 900x -colors 64 $(ECO_DIR)/reports/atc_eco1_routed.png
+	python3 flow/eco_map.py $(PNR_DIR)/5_2_route.def $< 3 $(ECO_DIR)/reports/atc_eco1_cells.ppm \
+	  $(foreach sram,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+	convert $(ECO_DIR)/reports/atc_eco1_cells.ppm $(ECO_DIR)/reports/atc_eco1_cells.png
 
 # ----------------------------------------------------------------------------
 # Bench and checks of revision 2

@@ -59,6 +59,18 @@ proc hold_start_sizes {flag} {
   }
 }
 
+# Nets whose pins are those of the start are held too, so that repair works
+# on the new and changed nets alone.
+proc hold_start_nets {flag} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $::pins_before $name] && [dict get $::pins_before $name] eq [net_pins $net]} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -34,4 +34,3 @@ set eco_scan_search     60.0
 # sign-off's, which was within a few picoseconds on the released layout.
 set eco_setup_margin    5
 set eco_hold_margin     5
-set eco_hold_buffer     BUFx2_ASAP7_75t_R

@@ -420,11 +420,17 @@ global_connect
 # Design rules of the new nets
 # ----------------------------------------------------------------------------
 
+# Only the new and changed nets are repaired here, since the others keep
+# their routes and the estimates would see faults they do not have. The new
+# paths from the CSR clock need hold buffers, which go in front of the new
+# gates. Every endpoint is judged again after the route, on extracted wires
+# (eco_repair.tcl).
 hold_start_sizes 1
+hold_start_nets 1
 estimate_parasitics -placement
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold  -hold_margin  $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+hold_start_nets 0
 hold_start_sizes 0
 
 legalize_new_cells
