@@ -585,9 +585,14 @@ the CSR reset alone keeping the bits and the core reset clearing them. The
 revision 1 bench is unchanged and passes on revision 1.
 
 The set path can be exercised only by the parity run, which the sign-off's
-bench and mutant runs leave out. A mutant there that survives is listed in the
-sign-off record of revision 2 with that reason, and the set path rests on the
-parity run and on the equivalence of the ECO netlist with the synthesized copy.
+bench and mutant runs leave out, so it rests on the parity run and on the
+equivalence of the ECO netlist with the synthesized copy. The mutant draw of
+revision 2 fell on no part of the set path, and its four survivors are those
+of revision 1 (section 6). Three edits of the set path were run against both
+benches: the clear winning over a new error, a bit never set and the byte
+strobe ignored. Each passes every run of the sign-off's bench and fails the
+parity run, so a mutant of that kind would survive the sign-off's mutant
+check.
 The project's checks (floorplan and scan, four-state, SLVT share, clock trees,
 scan shift and equivalence with the patched RTL) run on the ECO layout as on
 revision 1.
