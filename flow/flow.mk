@@ -38,10 +38,12 @@ flow-ci:       check-floorplan equiv-place
 .PHONY: FORCE
 FORCE:
 
+# The two sign-offs of make signoff run side by side and check the same
+# stamps, so each writes its own temporary file.
 %.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Runs a step and adds its wall time to the table of stage times.
 TIMES_FILE ?= $(ATC_DIR)/times.txt
