@@ -38,6 +38,13 @@ proc output_net {inst pin} {
   $iterm getNet
 }
 
+# The layout keeps the synthesized names of registers with their brackets
+# escaped, as the netlist reader stores them, so that the DEF, netlist and
+# parasitics of the new flops name them as they do the others.
+proc layout_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # new registers, created as scan flops
 set new_registers {}
 foreach entry $eco_registers {
@@ -48,7 +55,7 @@ foreach entry $eco_registers {
   }
   set twin [scan_twin $synthesized]
   if {$twin eq ""} { error "eco: $synthesized has no scan twin" }
-  set inst [odb::dbInst_create $block [master $twin] $name]
+  set inst [odb::dbInst_create $block [master $twin] [layout_name $name]]
   lappend new_registers $inst
 }
 
