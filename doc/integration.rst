@@ -165,6 +165,21 @@ and output delay is 0. The pass-through bus takes exactly two clk_core cycles
 from pt_in to pt_out and never stalls, so the neighbours fix their own latency
 on it.
 
+The block's own hold margin at its inputs is small on the memory-read port.
+The worst hold slack at FF that sign-off found from an input port into the
+block is listed below for each revision, from the sign-off run of both
+layouts at commit a3aaf76. Chip timing must keep at least this
+margin on those ports at flat timing: a top that adds hold uncertainty or a
+faster clock arrival at the block than the constraints assume fails there
+first.
+
+========  ==================  ==========================================  ============
+Revision  Port                Endpoint                                    Hold at FF
+========  ==================  ==========================================  ============
+1.0       mem_rsp_data[92]    Walker memory-response register             +4.97 ps
+1.1       mem_rsp_data[92]    Walker memory-response register             +4.77 ps
+========  ==================  ==========================================  ============
+
 6 Scan
 ======
 
@@ -265,3 +280,24 @@ from the lower-left corner of the die. They are written from the final layout
 by ``make pin-order`` and copied here by ``make pin-order-doc``.
 
 .. include:: pin_order.rst
+
+11 Revisions
+============
+
+Two revisions of the block exist. Revision 2 adds the PARITY_STATUS register
+(interface specification, section 7.3) and reads 0x41544302 in its ID
+register. It is made as an engineering change on the routed layout of revision
+1, so the outline, the pins and their order, the supply grid, the clock trees
+and nearly all wires are those of revision 1, and the integration figures of
+this document hold for both unless a table gives each. Its views are built by
+``make eco-views`` into ``build/eco1/views`` with the same names as those of
+section 9, each naming the ECO layout's commit, and ``make eco-views-compare``
+compares its models with its routed netlist.
+
+========  ========  ===============================================================
+Release   Revision  Layout
+========  ========  ===============================================================
+1.0       1         Commit 94df569, signed off at level ``atc``
+1.1       2         ECO of the 1.0 layout (commit a3aaf76), signed off at level
+                    ``atc-eco1``
+========  ========  ===============================================================
