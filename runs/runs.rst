@@ -34,6 +34,8 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `power_grid`_ (grid 5)         detailed route   +28.9      0.0        +10.7     --        2,964  --
 `power_grid`_ (94df569)        detailed route   +28.9      0.0        +10.7     --        0      --
 `release`_ (94df569)           sign-off         +40.1      0.0        +5.0      0         0      16,030
+`eco1`_ (router, a3aaf76)     ECO route        +26.5      0.0        +6.8      --        0      --
+`eco1`_ (a3aaf76)              sign-off         +40.1      0.0        +4.8      0         0      16,039
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -42,6 +44,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _hold_buffers: hold_buffers.rst
 .. _power_grid: power_grid.rst
 .. _release: release.rst
+.. _eco1: eco1.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the
@@ -55,3 +58,7 @@ The number of distribution pipelines was set from the first synthesis at
 two, three and four pipelines; see `sizing`_.
 
 .. _sizing: sizing.rst
+
+The first ECO row gives the router's own timing of the ECO layout on its
+extracted wires, before the sign-off; the second is the sign-off of revision
+2, built in the same run as the revision 1 layout that it starts from.
