@@ -5,8 +5,8 @@ Revision 2 ECO and release 1.1 run
 Revision 2 adds the PARITY_STATUS register as a netlist ECO on the routed
 layout of release 1.0 (specification, section 8). This record gives the ECO's
 content, the development runs that set its repair steps, the frozen figures
-and the figures before and after, from ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
-a3aaf76 with an empty build folder.
+and the figures before and after, from ``make signoff SIGNOFF_FLAGS=--record``
+on a fresh clone of commit a3aaf76 with an empty build folder.
 
 1. The patch
 ============
@@ -31,7 +31,7 @@ AOI321xp33                            4
 BUFx8                                 4
 BUFx2, NAND2xp33                      3 each
 BUFx4, BUFx10                         2 each
-16 other kinds                        1 each
+17 other kinds                        1 each
 ====================================  ======
 
 The old cones of the five changed registers held 79 cells in the revision 1
@@ -44,9 +44,10 @@ hold and rebuffer cells that repair had put on them.
 
 The first ECO build repaired timing on estimated wires before routing, as the
 revision 1 stages do. Setup repair with a 5 ps margin found one walker
-endpoint short on the estimates and reworked 50 cells of the walker and
-distribution paths, and hold repair touched nine old scan hops, all of which
-met timing on their routed wires. Hold repair on extracted wires after the
+endpoint short on the estimates and, on the walker and distribution paths,
+inserted 50 buffers, removed 23 of its own and resized 12 cells. Hold repair
+found nine endpoints under its margin, new ones and old scan hops, which on
+their routed wires have at least 6.8 ps. Hold repair on extracted wires after the
 route instead put 192 buffers on the fan-outs of the CSR command registers
 for six new endpoints. The table below compares the three.
 
@@ -142,9 +143,9 @@ Lines, branches covered         99.3%, 98.6%        99.2%, 98.4%
 The worst paths are those of revision 1. Setup at SS stays on the distribution
 pipeline's quotient into ``s4_base[35]``, and hold at FF on ``mem_rsp_data[92]``
 into the walker's response register, the release's thinnest path, which lost
-0.2 ps: the route of the ECO's nets passes beside it in the north-west, where
-the CSR logic lies. The router's timer read that path at +6.8 ps before and
-after the ECO, above its 5 ps repair margin, so it was left as it is. In the
+0.2 ps to wires or clock loads that the ECO changed; the path was not traced
+further. The router's timer read the worst hold at +6.8 ps before and after
+the ECO, above its 5 ps repair margin, so nothing was repaired there. In the
 router's timer the new and changed registers keep at least 176.9 ps of setup
 at SS (``parity_status[3]``, from bank 3's error flag 302 um away) and 32.4 ps
 of hold at FF (``parity_status[0]``, from the CSR command registers).
@@ -175,14 +176,13 @@ Synthesis               17              16
 Floorplan to placement  48              --
 Clock trees, repair     127             --
 Routing, fill           65              --
-ECO edit and global     --              14
-route
+ECO edit, global route  --              14
 ECO detailed route      --              9
 Extracted timing        --              13
 Fill                    --              6
 GDS                     206             199
 Equivalence             --              31
-Sign-off command         4,654           4,780
+Sign-off command        4,654           4,780
 ======================  ==============  ==============
 
 The sign-off times are those of the last check to end in each run (the
