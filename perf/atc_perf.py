@@ -32,9 +32,14 @@ HIT_LATENCY   = 15
 # edges from the compare register to pipeline stage 1, and from there to the slot
 GRANT_TO_STAGE1 = 3
 
+# testbench workload run: 256 contexts on 128 root-pointer sets, four keys each
+BENCH_CONTEXTS = ([0x200 | (i << 1) | 1 for i in range(128)] +
+                  [0x700 | (i << 1) | 1 for i in range(128)])
+BENCH_KEYS_PER_CONTEXT = 4
+
 
 class Lookup:
-    __slots__ = ("port", "key", "bank", "set", "ctx", "accept", "stage1")
+    __slots__ = ("port", "key", "bank", "set", "ctx", "accept", "stage1", "missed")
 
     def __init__(self, port, key, bank, set_index, ctx, accept):
         self.port = port
@@ -44,6 +49,7 @@ class Lookup:
         self.ctx = ctx
         self.accept = accept
         self.stage1 = None
+        self.missed = False
 
 
 class Walk:
@@ -142,7 +148,12 @@ class RootCache:
 # ----------------------------------------------------------------------------
 
 class Workload:
-    """Key source: resident keys for hits, new keys for misses."""
+    """Key source: resident keys for hits, new keys for misses.
+
+    The bench pattern draws every lookup from a fixed set of hot keys and makes
+    2% of them fresh keys of the same context, as the testbench's workload run
+    does. A hot key that a fill has evicted misses and is walked again.
+    """
 
     def __init__(self, rng, caches, contexts, miss_rate, miss_reuse, pattern):
         self.rng = rng
@@ -155,15 +166,16 @@ class Workload:
         self.key_place = {}
         self.key_ctx = {}
         self.recent_misses = collections.deque(maxlen=8)
+        self.hot = []
 
-    def new_key(self, bank=None):
+    def new_key(self, bank=None, ctx=None):
         rng = self.rng
         key = self.next_key
         self.next_key += 1
         if bank is None:
             bank = rng.randrange(NUM_BANKS)
         self.key_place[key] = (bank, rng.randrange(NUM_SETS))
-        self.key_ctx[key] = rng.choice(self.contexts)
+        self.key_ctx[key] = rng.choice(self.contexts) if ctx is None else ctx
         return key
 
     def warm(self):
@@ -173,6 +185,19 @@ class Workload:
                     key = self.new_key(bank)
                     self.key_place[key] = (bank, set_index)
                     self.caches[bank].ways[set_index][way] = key
+
+    def warm_hot(self):
+        # hot key n sits on index n mod 512, bank in the low two bits
+        for number, ctx in enumerate(self.contexts):
+            for offset in range(BENCH_KEYS_PER_CONTEXT):
+                index = (number * BENCH_KEYS_PER_CONTEXT + offset) % (NUM_BANKS * NUM_SETS)
+                key = self.next_key
+                self.next_key += 1
+                bank, set_index = index % NUM_BANKS, index // NUM_BANKS
+                self.key_place[key] = (bank, set_index)
+                self.key_ctx[key] = ctx
+                self.caches[bank].fill(set_index, key)
+                self.hot.append(key)
 
     def resident(self, bank):
         rng = self.rng
@@ -187,6 +212,12 @@ class Workload:
         rng = self.rng
         if self.pattern == "own-bank":
             return self.resident(port)
+        if self.pattern == "bench":
+            fresh = rng.random() < self.miss_rate
+            key = rng.choice(self.hot)
+            if fresh:
+                key = self.new_key(ctx=self.key_ctx[key])
+            return key
         if rng.random() < self.miss_rate:
             if self.recent_misses and rng.random() < self.miss_reuse:
                 return rng.choice(self.recent_misses)
@@ -217,7 +248,9 @@ class Model:
         self.rng = rng
 
         # contexts
-        if contexts == "live":
+        if pattern == "bench":
+            live = list(BENCH_CONTEXTS)
+        elif contexts == "live":
             # 256 contexts, at most two per root-pointer set
             per_set = collections.Counter()
             live = []
@@ -232,7 +265,10 @@ class Model:
         self.caches = [BankCache() for _ in range(NUM_BANKS)]
         self.root = RootCache()
         self.work = Workload(rng, self.caches, live, miss_rate, miss_reuse, pattern)
-        self.work.warm()
+        if pattern == "bench":
+            self.work.warm_hot()
+        else:
+            self.work.warm()
         for ctx in live:
             self.root.fill(ctx)
 
@@ -288,6 +324,13 @@ class Model:
         self.root_misses = 0
         self.parks = 0
         self.walk_busy = 0
+        self.walk_held = 0
+        self.miss_hold = 0
+        self.miss_holds = 0
+        self.hit_hold = 0
+        self.hit_holds = 0
+        self.credits_held = 0
+        self.credit_stalls = 0
         self.entries_full = 0
         self.multi_write_cycles = 0
         self.max_writes = 0
@@ -317,6 +360,12 @@ class Model:
                     self.ready_slots[port].remove(pick)
                     self.egress[port] = pick
                     self.credit_return[edge + 2][port] += 1
+                    if pick.missed:
+                        self.miss_hold += edge + 2 - pick.accept
+                        self.miss_holds += 1
+                    else:
+                        self.hit_hold += edge + 2 - pick.accept
+                        self.hit_holds += 1
 
         # slot writes of this edge
         for port in range(NUM_PORTS):
@@ -386,6 +435,7 @@ class Model:
                     self.hits += 1
                 else:
                     self.misses += 1
+                    lookup.missed = True
                 self.tag_stage[bank] = (lookup, hit)
 
         # bank fill acceptance; F0..F2 hold the tag reads of the next three cycles
@@ -421,6 +471,8 @@ class Model:
                 self.queues[port][lookup.bank].append(lookup)
             if returned:
                 self.credits[port] += returned[port]
+            if port in self.senders and occupancy <= INGRESS_DEPTH - 1 and self.credits[port] == 0:
+                self.credit_stalls += 1
             if port in self.senders and occupancy <= INGRESS_DEPTH - 1 and self.credits[port] > 0:
                 key = self.work.draw(port)
                 bank, set_index = self.work.key_place[key]
@@ -428,6 +480,8 @@ class Model:
                 ingress.append(Lookup(port, key, bank, set_index, self.work.key_ctx[key], edge))
 
         self.walker(t, edge)
+        for port in self.senders:
+            self.credits_held += self.slots - self.credits[port]
         self.cycle = edge
 
     def enter_pipe(self, lookup, stage1_edge):
@@ -534,6 +588,7 @@ class Model:
             self.entries_full += 1
 
         self.walk_busy += sum(1 for walk in walks if walk is not None and not walk.done)
+        self.walk_held += sum(1 for walk in walks if walk is not None)
 
     # ------------------------------------------------------------------------
     # Runs
@@ -561,6 +616,11 @@ class Model:
             "root_hit_rate": 1 - self.root_misses / self.walk_starts if self.walk_starts else 1.0,
             "walks_per_cycle": self.walk_starts / cycles,
             "walk_occupancy": self.walk_busy / cycles,
+            "walks_held": self.walk_held / cycles,
+            "miss_credit_hold": self.miss_hold / self.miss_holds if self.miss_holds else 0.0,
+            "hit_credit_hold": self.hit_hold / self.hit_holds if self.hit_holds else 0.0,
+            "credits_held": self.credits_held / cycles / max(len(self.senders), 1),
+            "credit_stalls": self.credit_stalls / cycles / max(len(self.senders), 1),
             "entries_full": self.entries_full / cycles,
             "parks": self.parks,
             "mean_latency": sum(k * v for k, v in total.items()) / count if count else 0.0,
@@ -582,6 +642,9 @@ class Model:
 WARM = 2000
 WINDOW = 20000
 TARGET = {2: 1.8, 3: 3.0, 4: 3.0}
+
+# pattern, warm and measured cycles of each workload
+WORKLOADS = {"default": ("random", WARM, WINDOW), "bench": ("bench", 1500, 8000)}
 
 
 def single_latency(dist_stages):
@@ -607,6 +670,14 @@ def sweep_point(args):
     return args, model.run(WARM, WINDOW)
 
 
+def workload_point(args):
+    workload, pipes, slots, depth, entries, dist_stages, window, seed = args
+    pattern, warm, measured = WORKLOADS[workload]
+    model = Model(pipes=pipes, slots=slots, queue_depth=depth, miss_entries=entries,
+                  dist_stages=dist_stages, pattern=pattern, seed=seed)
+    return args, model.run(warm, window or measured)
+
+
 def backpressure(pipes, pattern, stall, seed):
     """Engine 0 holds its response ready low for 1,000 cycles."""
     def ready(port, cycle):
@@ -630,13 +701,7 @@ def table(rows, headers):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="ATC lookup-path performance model")
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--dist-stages", type=int, default=6)
-    parser.add_argument("--quick", action="store_true", help="recommended settings only")
-    options = parser.parse_args()
+def sizing_report(options):
     failures = []
 
     # lone hit latency
@@ -714,6 +779,117 @@ def main():
     print()
     print("PASS: lone hit latency and engine 0 isolation")
     return 0
+
+
+def parse_seeds(text):
+    seeds = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        seeds.extend(range(int(first), int(last or first) + 1))
+    return seeds
+
+
+def workload_rows(points, results):
+    rows = []
+    for point in points:
+        workload, pipes, slots, depth, _, _, _, seed = point
+        r = results[point]
+        rows.append((workload, pipes, slots, depth, seed, f"{r['rate']:.3f}", f"{r['hit_rate']:.4f}",
+                     f"{r['walks_per_cycle']:.4f}", f"{r['walk_occupancy']:.2f}", f"{r['walks_held']:.2f}",
+                     f"{r['miss_credit_hold']:.1f}", f"{r['hit_credit_hold']:.1f}",
+                     f"{r['credits_held']:.1f}", f"{r['credit_stalls']:.3f}"))
+    return rows
+
+
+WORKLOAD_HEADERS = ["workload", "pipes", "slots", "queue", "seed", "lookups/cycle", "hit rate",
+                    "walks/cycle", "walks busy", "walks held", "miss credit hold", "hit credit hold",
+                    "credits held", "no credit"]
+
+
+def setting_report(options):
+    seeds = parse_seeds(options.seeds)
+    points = [(options.workload, options.num_dist_pipes, options.num_slots, options.req_queue_depth,
+               options.num_miss_entries, options.dist_stages, options.window, seed) for seed in seeds]
+    with multiprocessing.Pool(min(options.jobs, 4)) as pool:
+        results = dict(pool.map(workload_point, points))
+
+    _, warm, window = WORKLOADS[options.workload]
+    print(f"{options.workload.capitalize()} workload, {options.num_dist_pipes} pipelines, {options.num_slots} slots, "
+          f"queue {options.req_queue_depth}, {options.num_miss_entries} miss entries, "
+          f"{options.dist_stages} distribution stages, {options.window or window} measured cycles after {warm}")
+    print(table(workload_rows(points, results), WORKLOAD_HEADERS))
+    rates = [results[point]["rate"] for point in points]
+    print(f"Lookups a cycle over seeds {options.seeds}: {min(rates):.3f} to {max(rates):.3f}, "
+          f"mean {sum(rates) / len(rates):.3f}")
+    if options.target is None:
+        return 0
+
+    low = [(point[-1], results[point]["rate"]) for point in points if results[point]["rate"] < options.target]
+    if low:
+        for seed, rate in low:
+            print(f"FAIL: seed {seed} gives {rate:.3f} lookups a cycle, below {options.target}")
+        return 1
+    print(f"PASS: every seed at or above {options.target} lookups a cycle")
+    return 0
+
+
+def derivative_report(options):
+    seeds = parse_seeds(options.seeds)
+    settings = [(4, 16, 2), (4, 16, 3), (4, 20, 2), (4, 20, 3), (2, 16, 2)]
+    points = [(workload, pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)
+              for workload in ("bench", "default") for pipes, slots, depth in settings for seed in seeds]
+    with multiprocessing.Pool(min(options.jobs, 4)) as pool:
+        results = dict(pool.map(workload_point, points))
+
+    _, warm, window = WORKLOADS["bench"]
+    bench_points = [point for point in points if point[0] == "bench"]
+    print(f"Bench workload, {options.num_miss_entries} miss entries, {window} measured cycles after {warm}")
+    print(table(workload_rows(bench_points, results), WORKLOAD_HEADERS))
+
+    print()
+    print(f"Range over seeds {options.seeds}, bench workload against the default workload")
+    rows = []
+    for pipes, slots, depth in settings:
+        bench = [results[("bench", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)]
+                 for seed in seeds]
+        default = [results[("default", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)]
+                   for seed in seeds]
+        rates = [r["rate"] for r in bench]
+        others = [r["rate"] for r in default]
+        rows.append((pipes, slots, depth, f"{min(rates):.3f} to {max(rates):.3f}",
+                     f"{sum(rates) / len(rates):.3f}",
+                     f"{min(r['walk_occupancy'] for r in bench):.2f} to {max(r['walk_occupancy'] for r in bench):.2f}",
+                     f"{min(r['walks_held'] for r in bench):.2f} to {max(r['walks_held'] for r in bench):.2f}",
+                     f"{min(r['miss_credit_hold'] for r in bench):.1f} to {max(r['miss_credit_hold'] for r in bench):.1f}",
+                     f"{min(others):.3f} to {max(others):.3f}",
+                     f"{sum(r['walks_per_cycle'] for r in default) / len(default):.4f}"))
+    print(table(rows, ["pipes", "slots", "queue", "bench lookups/cycle", "bench mean", "walks busy",
+                       "walks held", "miss credit hold", "default lookups/cycle", "default walks/cycle"]))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="ATC lookup-path performance model")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--report", choices=("sizing", "derivative", "setting"), default="sizing")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the sizing report")
+    parser.add_argument("--seeds", default="1-5", help="seeds of the other reports, e.g. 1-5 or 1,3")
+    parser.add_argument("--dist-stages", type=int, default=6)
+    parser.add_argument("--quick", action="store_true", help="recommended settings only")
+    parser.add_argument("--workload", choices=tuple(WORKLOADS), default="default")
+    parser.add_argument("--num-dist-pipes", type=int, default=2)
+    parser.add_argument("--num-slots", type=int, default=16)
+    parser.add_argument("--req-queue-depth", type=int, default=2)
+    parser.add_argument("--num-miss-entries", type=int, default=16)
+    parser.add_argument("--window", type=int, default=0, help="measured cycles, 0 for the workload's own")
+    parser.add_argument("--target", type=float, help="fail if a seed gives fewer lookups a cycle")
+    options = parser.parse_args()
+
+    if options.report == "derivative":
+        return derivative_report(options)
+    if options.report == "setting":
+        return setting_report(options)
+    return sizing_report(options)
 
 
 if __name__ == "__main__":

@@ -4,8 +4,16 @@
 
 PERF_DIR ?= $(BUILD)/perf
 
+# derivative atc4p on the testbench's workload
+PERF_ATC4P := --workload bench --num-dist-pipes 4 --num-slots 20 --req-queue-depth 3 --seeds 1-5
+
 .PHONY: perf
 
+# The derivative's check runs last, so that a shortfall still leaves every report written.
 perf:
 	mkdir -p $(PERF_DIR)
 	set -o pipefail; python3 perf/atc_perf.py --jobs 4 | tee $(PERF_DIR)/atc_perf.txt
+	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report derivative --seeds 1-5 \
+	    | tee $(PERF_DIR)/atc4p_table.txt
+	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report setting $(PERF_ATC4P) --target 3.0 \
+	    | tee $(PERF_DIR)/atc4p_check.txt
