@@ -18,6 +18,7 @@ all: bench
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/atc4p.mk
 -include model/model.mk
 -include perf/perf.mk
 -include tests/checks.mk

@@ -168,10 +168,12 @@ check-final-cases: $(FINAL_DIR)/atc.def
 
 # The feed points for the drop analysis, written into the sign-off
 # configuration whenever the M9 straps or the outline change.
+SOURCES_FILE ?= signoff/atc.sources.toml
+
 power-sources: $(FINAL_DIR)/atc.def
-	DEF=$< OUT=signoff/atc.sources.toml COMMIT=$$(git rev-parse --short HEAD) \
+	DEF=$< OUT=$(SOURCES_FILE) COMMIT=$$(git rev-parse --short HEAD) \
 	  $(VIEWER) flow/power_sources.tcl > $(FINAL_DIR)/power_sources.log 2>&1
-	@grep -c '"M9"' signoff/atc.sources.toml
+	@grep -c '"M9"' $(SOURCES_FILE)
 
 # The pin order tables for the neighbours, which doc/integration.rst
 # includes. Another layout may be named with the commit it was built at,
@@ -221,3 +223,9 @@ signoff: $(FINAL_DIR)/atc.gds
 
 signoff-timing: $(FINAL_DIR)/atc.gds
 	signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)-timing
+
+# Equivalence of the final netlist with the RTL.
+.PHONY: equiv-final
+equiv-final: $(FINAL_DIR)/atc.v
+	@mkdir -p $(EQUIV_DIR)
+	$(call timed,equiv_final,$(EQUIV) $< $(EQUIV_DIR)/final $(DESIGN_JSON) $(THREADS) $(SYNTH_DIR)/stages > $(EQUIV_DIR)/final.log 2>&1)

@@ -3,6 +3,9 @@
 # ============================================================================
 
 source flow/config.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 
 # Cells and SRAMs of one Liberty tag (SS, TT or FF), for the named corner of
 # a session with several, else for the only one.
