@@ -70,12 +70,23 @@ foreach inst [$block getInsts] {
 # rails would lose their stacks. Stacks in its way are taken out: every one
 # of the other net, and those of its own net that reach within the clearance
 # without lying inside it. The stacks of its own net that it covers keep
-# their M7 to M8 vias, which land on it, and give up their M8 to M9 vias to
-# the array.
+# their M7 to M8 vias, which land on it, unless a via has a single cut, and
+# give up their M8 to M9 vias to the array.
 
 set wide_half [expr {[dbu $macro_strap_width] / 2}]
 set clearance [dbu $macro_strap_clearance]
 set margin    [dbu $macro_row_halo]
+
+# Cuts of a via shape. A stack clipped by a macro pin's end may be a single
+# cut wide, which a wide M8 strap cannot take (two cuts from below).
+proc cut_count {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL" || ![$via hasParams]} {
+    return 1
+  }
+  set params [$via getViaParams]
+  return [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+}
 
 # Layers that a supply shape touches.
 proc shape_layers {sbox} {
@@ -199,7 +210,8 @@ foreach {net_name other_name rail_offset} {VSS VDD 0 VDD VSS 1} {
           lassign $shape sbox layers centre shape_y0 shape_y1 shape_x0 shape_x1
           if {$shape_y1 + $clearance <= $y0 || $shape_y0 - $clearance >= $y1} continue
           if {$shape_x1 + $clearance <= $x0 || $shape_x0 - $clearance >= $x1} continue
-          if {!$whole && ("M8" ni $layers || ($shape_y0 >= $y0 && $shape_y1 <= $y1))} continue
+          if {!$whole && ("M8" ni $layers || ($shape_y0 >= $y0 && $shape_y1 <= $y1
+                                              && ($layers ne {M7 M8} || [cut_count $sbox] > 1)))} continue
           dict set doomed $owner,$centre 1
         }
       }
