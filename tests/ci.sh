@@ -32,6 +32,22 @@ step() {
 
 
 # ----------------------------------------------------------------------------
+# Derivative atc4p, beside the rest
+# ----------------------------------------------------------------------------
+
+# Its steps run in a second shell while the steps below run, and report at
+# the end, so that the landing keeps to its time.
+derivative() {
+  step atc4p-function bash -c "make atc4p-src && signoff run signoff/atc4p.toml --only lock,design,bench -D atc4p=$BUILD/atc4p --out $BUILD/signoff/ci-atc4p"
+  step atc4p-bench make atc4p-bench
+  step atc4p-bench-sim make atc4p-bench-sim
+  step atc4p-early make atc4p-early
+  echo "$passed $failed ${failed_steps[*]:-}" > "$LOGS/atc4p.count"
+}
+derivative > "$LOGS/atc4p.out" 2>&1 &
+derivative_pid=$!
+
+# ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 
@@ -61,6 +77,21 @@ step floorplan-cases make check-floorplan-cases
 # ----------------------------------------------------------------------------
 
 step early make ci-early
+
+# ----------------------------------------------------------------------------
+# Derivative's results
+# ----------------------------------------------------------------------------
+
+wait "$derivative_pid"
+cat "$LOGS/atc4p.out"
+if [ -s "$LOGS/atc4p.count" ]; then
+  read -r more_passed more_failed more_steps < "$LOGS/atc4p.count"
+  passed=$((passed + more_passed))
+  failed=$((failed + more_failed))
+else
+  echo "FAIL  atc4p  (its steps left no count)"
+  failed=$((failed + 1))
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
