@@ -208,15 +208,17 @@ signoff-atc: $(FINAL_DIR)/atc.gds
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
-# Every level: revision 1 and its sign-off, and beside it the ECO of
-# revision 2 on the routed revision 1 layout, with its own sign-off.
+# Every level, two whole sign-offs at a time: revision 1 and then the ECO of
+# revision 2 on its routed layout, and beside them the derivative atc4p on
+# its own layout.
 signoff: $(FINAL_DIR)/atc.gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	  $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1 & first=$$!; \
-	  $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 || status=1; \
-	  wait $$first || status=1; \
-	  for level in atc atc-eco1; do \
+	  ( $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1; first=$$?; \
+	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 && exit $$first ) & revisions=$$!; \
+	  $(MAKE) --no-print-directory signoff-atc4p > $(BUILD)/signoff/atc4p.log 2>&1 || status=1; \
+	  wait $$revisions || status=1; \
+	  for level in atc atc-eco1 atc4p; do \
 	    echo "== $$level"; grep -E '^(PASS|FAIL|OPEN) |SIGNOFF |failed|^ci:|case ' $(BUILD)/signoff/$$level.log | tail -n 40; \
 	  done; \
 	  exit $$status
