@@ -147,3 +147,33 @@ R2-6   Synthesizing the patched copy in the        Minor     The copy is synthes
        from revision 2, since every stage is                 both sign-offs
        stamped on the synthesized netlist
 =====  ==========================================  ========  ==========================================  ==========================================
+
+4 Review of the derivative atc4p
+================================
+
+The plan of the derivative atc4p, the block of revision 2 with four
+distribution pipelines, was read against the requirements, the released RTL
+and testbench, the draft limits and the performance model. The outline, the
+third queue entry, the power, the cell count and two sign-offs side by side in
+memory were found sound on recomputation. The two findings are listed below
+with the fix taken and the runs that cover each.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+D4-1   The plan's margin came from the model's     Serious   20 credits a port and request queues of     Performance model on the testbench's
+       default workload, where a quarter of the              three, taken from the model on the          pattern (make perf, ATC lookup-path
+       misses repeat a recent key. The                       testbench's pattern (2.881 to 3.198).       performance model, section 5), below 3.0
+       testbench's workload run makes every miss             CONFIG reads 20 credits, and the            on seeds 1 and 4 at present. Workload run
+       a new key that walks, and with 16 credits             testbench reads its credit count and        on the derivative's RTL in both
+       and queues of three the model gives 2.767             CONFIG value from the design package        simulators (make atc4p-bench, make
+       to 3.023 lookups a cycle, below the                                                               atc4p-bench-sim). Bench group of the
+       locked goal of 3.0                                                                                derivative's sign-off (signoff/atc4p.toml)
+D4-2   The plan let a path that cannot close take  Serious   No fallback to 16 cycles. The derivative    Latency run, exactly 15 cycles for every
+       a 16th stage for every bank, and the draft            closes in 15 stages by moving logic         port and bank pair (goals
+       limits allowed 16, while the testbench                between the existing stages, and its        bench_hit_latency_cycles at most 15 and
+       checks exactly 15 and the four-pipeline               locked limits hold the hit latency to at    bench_hit_latency_spread_cycles 0 in the
+       trial of the sizing runs had 12.1 ps of               most 15 with a spread of 0                  locked limits). Placed timing of the
+       setup slack at global route                                                                       derivative at SS before routing (make
+                                                                                                         atc4p-timing-report)
+=====  ==========================================  ========  ==========================================  ==========================================

@@ -10,6 +10,10 @@ interface's transmit payload bus across the block. This document specifies
 everything that is visible at the ports and in the registers, to the level a
 testbench needs.
 
+The derivative ``atc4p``, with four distribution pipelines, has the ports and
+behaviour of revision 2. It differs only in its credit count (section 3.1) and
+in its CONFIG value (section 7.2).
+
 1 Ports
 =======
 
@@ -152,6 +156,9 @@ A port accepts a lookup only while it holds a free response credit. Each port ha
 16 credits, so at most 16 of its lookups are accepted and not yet returned, plus
 one in its egress register. Credits make the ports independent: an engine that
 holds its response ready low stops only its own requests.
+
+In the derivative atc4p each port has 20 credits, so at most 20 of its lookups
+are accepted and not yet returned, plus one in its egress register.
 
 3.2 Bank and set
 ----------------
@@ -340,6 +347,9 @@ Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ====================================================
 
 The ID register reads 0x41544301 in revision 1 and 0x41544302 in revision 2.
+The derivative atc4p has the registers of revision 2 and reads 0x41544302 in ID.
+Its CONFIG reads 0x00081404, with 4 distribution pipelines and 20 credits per
+port.
 
 Byte strobes apply to CTX_BASE_LO, CTX_BASE_HI and PARITY_STATUS. Any write to
 SD_CMD starts a shootdown (strobes ignored). Any write to a counter clears it. The

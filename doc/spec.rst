@@ -596,3 +596,221 @@ check.
 The project's checks (floorplan and scan, four-state, SLVT share, clock trees,
 scan shift and equivalence with the patched RTL) run on the ECO layout as on
 revision 1.
+
+9 Derivative atc4p
+==================
+
+9.1 Change and settings
+-----------------------
+
+The derivative ``atc4p`` is the block of revision 2 with four distribution
+pipelines, held to 3.0 lookups a cycle sustained. Its settings of ``atc_pkg``
+are listed below beside those of revision 1 (``atc``) and revision 2
+(``atc-eco1``).
+
+=================  =============  ======  ==============================================
+Setting            atc, atc-eco1  atc4p   Seen at the ports
+=================  =============  ======  ==============================================
+NUM_DIST_PIPES     2              4       CONFIG bits 3:0
+NUM_SLOTS, SLOT_W  16, 4          20, 5   CONFIG bits 15:8, and as the lookups a port
+                                          may hold
+REQ_QUEUE_DEPTH    2              3       Not seen
+=================  =============  ======  ==============================================
+
+The settings were taken from the performance model run on the testbench's own
+workload, in which every miss is a new key and walks (ATC lookup-path
+performance model, section 5). The rates of the taken settings and of their
+nearest alternatives are listed below, over seeds 1 to 5 on the testbench's
+window of 8,000 cycles, from ``python3 perf/atc_perf.py --jobs 4 --report
+setting --workload bench --seeds 1-5`` with the settings of each row.
+
+=========  ==================  ===========  ===============
+Pipelines  Credits a port      Queue depth  Lookups a cycle
+=========  ==================  ===========  ===============
+4          20                  3            2.881 to 3.198
+4          20                  2            2.858 to 3.127
+4          16                  3            2.767 to 3.023
+2          16                  2            1.965 to 1.970
+=========  ==================  ===========  ===============
+
+Two pipelines stay near 1.97 lookups a cycle on this workload, so four are
+needed. With 16 credits a miss holds its credit through its walk, the ports run
+short of credits, and the credit loop sets the rate. Twenty credits lift it,
+and the fifth slot bit follows from them. A third queue entry raises the mean
+over the five seeds from 3.009 to 3.056 with 20 credits (ATC lookup-path
+performance model, section 5.2).
+
+9.2 What is unchanged
+---------------------
+
+The derivative has the function of revision 2 (section 8), the same ports, the
+same pin order along each edge, the same clocks and modes, and the same port
+budgets, layers and drop limit. The ID register keeps 0x41544302, and CONFIG
+reads 0x00081404 (ATC interface specification, section 7.2). The outline and
+layout are the derivative's own, and it is signed off as a level of its own,
+``atc4p``, by ``signoff/atc4p.toml`` with the locked limits of
+``signoff/atc4p.limits.toml``. Releases 1.0 and 1.1 are unchanged.
+
+9.3 Hit latency
+---------------
+
+The uncontended hit latency is 15 cycles for every pair of port and bank, with
+the registers of section 1.2. There is no fallback to 16 cycles. A path that
+does not close is fixed by moving logic between the existing stages and never
+by a 16th stage, because the engines were sized on 15, the testbench checks
+exactly 15 and a longer pipeline would lengthen the credit loop of every
+lookup. The paths that grow are the pool's grant to four pipelines, the
+response slots written by up to four pipelines in one cycle, the pipelines'
+outputs fanned out to four ports, the fifth slot bit and the third queue entry.
+Placed at the slow corner with ideal clocks and before timing repair (``make
+atc4p-timing-report``), the worst internal path of the derivative's first full
+pass missed by 43.4 ps, within a pipeline's quotient stage, and scan_out[0] by
+80.0 ps on its long wire from the end of its chain. After the clock trees and
+repair, still before routing, the worst setup slack was +25.4 ps (stage
+4_2_repair), and no stage was moved.
+
+9.4 Sources
+-----------
+
+``make atc4p-src`` copies the sources into the derivative's build folder,
+applies ``eco/revision2.patch`` and then ``derivative/atc4p.patch``. rtl/ is
+not changed, and the derivative is synthesized and laid out in folders of its
+own, so no stage of atc or atc-eco1 is stamped on its netlist. The patch makes
+the changes listed below.
+
+====================  ==========================================================
+File                  Change
+====================  ==========================================================
+rtl/atc_pkg.sv        NUM_DIST_PIPES, NUM_SLOTS, SLOT_W and REQ_QUEUE_DEPTH take
+                      the values of section 9.1
+rtl/atc_req_port.sv   Each bank queue holds REQ_QUEUE_DEPTH entries, in place of
+                      exactly two registers (head and tail)
+tb/atc_tb.sv          The credit count and the expected CONFIG value are read
+                      from the design package (``atc_pkg::NUM_SLOTS``,
+                      ``NUM_WALKS`` and ``NUM_DIST_PIPES``), and nothing else
+                      changes
+====================  ==========================================================
+
+Entry 0 of a queue is the head and loads from entry 1 on a pop, so the head
+still comes straight from a register. Each entry has a clock gate of its own.
+A full queue takes no write, even when it pops in the same cycle. A new
+assertion (``queue_contiguous``) holds the valid bits contiguous from entry 0.
+
+9.5 Walker margin
+-----------------
+
+With 20 credits the walker sets the rate. A walk is held for about 124 cycles
+in the model and about 127 in the testbench's workload run,
+about 105 of table reads and cycles in the block and then its fill and 16
+cycles of linger (section 1.5). Eight walks therefore take about 0.0645 walks a
+cycle, against 3.0 x 0.02 = 0.06 needed at 3.0 lookups a cycle with 2% misses.
+Section 2.2 counts 105 cycles and 0.076 walks a cycle, but a walk is freed only
+after its fill and linger, so 0.0645 is the derivative's margin, 7.5% above the
+need. A window with 2.2% misses needs 0.066 walks a cycle, which caps the rate
+near 2.9.
+
+The model's rates for the taken settings are listed below, from the command of
+section 9.1 with ``--num-dist-pipes 4 --num-slots 20 --req-queue-depth 3``, and
+with ``--window 20000`` for the last column. The walker holds 7.59 to 8.00 of
+its 8 walks over the window of 8,000 cycles.
+
+====  ==================  ===================
+Seed  8,000 cycles        20,000 cycles
+====  ==================  ===================
+1     2.881               3.036
+2     3.188               3.126
+3     3.080               3.026
+4     2.933               3.041
+5     3.198               3.175
+====  ==================  ===================
+
+On the testbench's window of 8,000 cycles the model falls below 3.0 for seeds
+1 and 4, whose windows drew more misses (hit rates 0.9778 and 0.9777). The
+testbench measures one window of that length, so its workload run can fall on
+either side of 3.0. This is a known weakness of the derivative. The
+derivative's check in ``make perf`` fails on those two seeds and stays in as a
+miss of the goal (ATC lookup-path performance model, section 5.5).
+
+9.6 Outline
+-----------
+
+The outline follows the rule of sections 3.1 and 7. The core is 1.4 times as
+wide as it is high and is sized for 50% utilization at the first placement
+(standard cells with scan flops plus 15,530 um2 of macros). Each side is
+rounded up to a multiple of 1.08 um, and the die extends 2.16 um beyond the
+core on every side.
+
+The first synthesis of the derivative's final sources (``make atc4p-synth``)
+gave 114,800 cells, 18,403.1 um2 with scan flops. With the macros
+that is 33,933.1 um2, which asks for a core of 308.24 x 220.17 um, rounded up
+to 308.88 x 220.32 um. The outline is frozen at these figures, as listed below.
+
+=========  ==========  ===========  ============
+Outline    Width (um)  Height (um)  Area (um2)
+=========  ==========  ===========  ============
+Die        313.20      224.64       70,357.2
+Core       308.88      220.32       68,052.4
+=========  ==========  ===========  ============
+
+The core is 1.402 times as wide as it is high and starts at 49.9%
+utilization. The die is 12.7% larger than that of atc, whose outline stays
+294.84 x 211.68 um.
+
+9.7 Floorplan
+-------------
+
+The floorplan is that of section 3.2, scaled to the new outline. The banks sit
+at the four corners against the west and east edges, the pass-through band
+crosses at mid-height, and the walker and root-pointer macros sit at the north
+edge. The request queues, crossbars and pool sit at the centre. The four
+pipelines lie between the pool and the response ports, spread across the
+width, because every pipeline writes every response port. Each edge keeps the
+pins of atc in the same order, spread over its new length by the same rule.
+Macros and pins are placed by query with the scripts of atc, which read the
+derivative's settings from ``flow/atc4p_config.tcl``.
+
+9.8 Power and scan
+------------------
+
+The supply grid is built by the rule of section 3.4 and held to the same drop
+limit, 3% of the supply on each rail. The feed points are the derivative's own.
+``make atc4p-power-sources`` writes them to ``signoff/atc4p.sources.toml`` from
+the derivative's layout. On its first full pass the sign-off found a worst
+static drop of 2.49% on VDD, at bank 2's tag macro, and 3.26% on VSS, at bank
+1's tag macro in the north-west corner, over the limit. The tag macros are the
+worst points on both rails (18 to 23 mV). The two at the north edge drop about
+4 mV more on VSS than the two at the south edge, although the top row of VSS
+bumps lies 33 um from the north edge and the bottom row 38 um from the south
+edge, so the depth beyond the last bump row of section 3.4 does not explain
+it. The grid's straps and feed points are still those of atc's rule and are
+to be derived again from the derivative's own current map, so the drop on VSS
+is an open item of the derivative.
+
+The 16 scan chains stay within one flop of each other, with a lockup latch
+where a chain passes from one clock to the other. Each chain's clk_core flops
+are grouped by clock leaf as in section 4.
+
+9.9 Verification
+----------------
+
+The testbench of revision 2, with the change of section 9.4, runs on the
+derivative's sources in Verilator (``make atc4p-bench``) and in the team's
+simulator (``make atc4p-bench-sim``). The locked limits hold the goals listed
+below, which the bench group of the derivative's sign-off measures.
+
+=================================  ===========
+Figure                             Goal
+=================================  ===========
+bench_dist_pipelines               exactly 4
+bench_sustained_lookups_per_cycle  at least 3.0
+bench_hit_latency_cycles           at most 15
+bench_hit_latency_spread_cycles    0
+bench_passthrough_latency_cycles   exactly 2
+=================================  ===========
+
+The workload run on the derivative's RTL (seed 1) gives 3.133 lookups a cycle
+in Verilator (``make atc4p-bench``) and 3.170 in the team's simulator (``make
+atc4p-bench-sim``), with a hit latency of 15 cycles and a spread of 0. Every run
+passes in both. The walker is busy for 7.6 to 7.9 of its 8 walks in these runs,
+so the margin over 3.0 is thin, as section 9.5 explains. The project's checks run on the derivative's layout by
+``make atc4p-checks``, and ``make signoff-atc4p`` runs them with the sign-off.
