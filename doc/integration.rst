@@ -178,7 +178,11 @@ Revision  Port                Endpoint                                    Hold a
 ========  ==================  ==========================================  ============
 1.0       mem_rsp_data[92]    Walker memory-response register             +4.97 ps
 1.1       mem_rsp_data[92]    Walker memory-response register             +4.77 ps
+atc4p     csr_wdata[0]        CSR write data register                     +6.9 ps
 ========  ==================  ==========================================  ============
+
+The derivative's row comes from its first full pass (section 11), which is not
+signed off.
 
 6 Scan
 ======
@@ -301,3 +305,10 @@ Release   Revision  Layout
 1.1       2         ECO of the 1.0 layout (commit a3aaf76), signed off at level
                     ``atc-eco1``
 ========  ========  ===============================================================
+
+The derivative ``atc4p`` (specification, section 9) has the ports, pin order
+along each edge, clocks, resets and scan ports of revision 2, four
+distribution pipelines and 20 response credits a port, and an outline of its
+own (die 313.20 x 224.64 um, core 308.88 x 220.32 um). It is in work and has
+no release. Its pin order table, views and integration figures beyond its
+hold margin in section 5 follow at its release.
