@@ -34,8 +34,11 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `power_grid`_ (grid 5)         detailed route   +28.9      0.0        +10.7     --        2,964  --
 `power_grid`_ (94df569)        detailed route   +28.9      0.0        +10.7     --        0      --
 `release`_ (94df569)           sign-off         +40.1      0.0        +5.0      0         0      16,030
-`eco1`_ (router, a3aaf76)     ECO route        +26.5      0.0        +6.8      --        0      --
+`eco1`_ (router, a3aaf76)      ECO route        +26.5      0.0        +6.8      --        0      --
 `eco1`_ (a3aaf76)              sign-off         +40.1      0.0        +4.8      0         0      16,039
+`atc4p_first`_ (placed)        placed           -80.0      -579.7     -6.2      0.096     --     19,101
+`atc4p_first`_ (first route)   detailed route   +33.7      0.0        +10.0     0         11     --
+`atc4p_first`_ (5946f8f)       sign-off         +33.0      0.0        +6.9      0         0      20,346
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -45,6 +48,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _power_grid: power_grid.rst
 .. _release: release.rst
 .. _eco1: eco1.rst
+.. _atc4p_first: atc4p_first.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the
@@ -62,3 +66,8 @@ two, three and four pipelines; see `sizing`_.
 The first ECO row gives the router's own timing of the ECO layout on its
 extracted wires, before the sign-off; the second is the sign-off of revision
 2, built in the same run as the revision 1 layout that it starts from.
+
+The derivative's rows give its placed design before timing repair (the worst
+path is scan_out[0]; inside the block it is -43.4 ps), its first detailed
+route with the router's 11 V7 markers and its slack on the global routes,
+and its first whole sign-off, which failed on the drop on VSS alone.
