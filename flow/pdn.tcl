@@ -398,6 +398,101 @@ foreach {net_name offset} [list VDD [expr {$mesh_offset_m9 + $mesh_pitch_m9 / 4}
 }
 puts "pdn: $split M9 straps between the stacks, $joints M8 to M9 via arrays"
 
+# ----------------------------------------------------------------------------
+# Stacks under the M9 straps between the stacks, over the macros
+# ----------------------------------------------------------------------------
+
+# Where a design sets macro_split_stacks, each M9 strap between the stacks
+# that crosses a macro gets the stacks of its net as well, down to the
+# macro's M4 bars, copied from the nearest stacked strap of its net over the
+# same macro. A macro draws its current through the bars near its centre,
+# and a stack has a single V5 cut, so the stacks there carry most of the
+# macro's drop; the copies halve the way from the bars' centre to the grid.
+# Over a macro no signal runs on M4, and the copies take no track of the
+# rows. Only stacks that the wide M8 straps left are copied, and only onto
+# bars that hold the whole stack.
+if {[info exists macro_split_stacks] && $macro_split_stacks} {
+  set bar_margin [dbu 0.048]
+  set copied 0
+  foreach {net_name offset} [list VDD [expr {$mesh_offset_m9 + $mesh_pitch_m9 / 4}] VSS [expr {$mesh_offset_m9 + 3 * $mesh_pitch_m9 / 4}]] {
+    set net   [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    # stack shapes of the net between M4 and M8 (wires only where narrow),
+    # by their x centre
+    set column_shapes [dict create]
+    foreach other_swire [$net getSWires] {
+      foreach sbox [$other_swire getWires] {
+        set layers [shape_layers $sbox]
+        if {[lindex $layers 0] ni {M4 M5 M6 M7 M8}} continue
+        if {![$sbox isVia] && ([$sbox xMax] - [$sbox xMin] > [dbu 1.0] && [$sbox yMax] - [$sbox yMin] > [dbu 1.0])} continue
+        if {![$sbox isVia] && [lindex $layers 0] eq "M8" && [$sbox xMax] - [$sbox xMin] > [dbu $mesh_width]} continue
+        # the wide straps' arrays: each M9 strap has its own
+        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [string match array8_9_* [[$sbox getBlockVia] getName]]} continue
+        dict lappend column_shapes [expr {([$sbox xMin] + [$sbox xMax]) / 2}] $sbox
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set mx0 [expr {[$box xMin] + $bar_margin}]
+      set mx1 [expr {[$box xMax] - $bar_margin}]
+      # the stacked columns of the net over this macro: x centres of its
+      # M4 to M5 vias inside the macro, with their shapes there
+      set columns {}
+      set half_stack 0
+      dict for {centre sboxes} $column_shapes {
+        set inside {}
+        set full 1
+        foreach sbox $sboxes {
+          if {[$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} continue
+          if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+          lappend inside $sbox
+          if {[$sbox isVia] && [lindex [shape_layers $sbox] 0] eq "M4"} {
+            if {[$sbox xMin] < $mx0 || [$sbox xMax] > $mx1} { set full 0 }
+          }
+        }
+        set has_bar_via 0
+        foreach sbox $inside {
+          if {[$sbox isVia] && [lindex [shape_layers $sbox] 0] eq "M4"} { set has_bar_via 1 }
+        }
+        if {$full && $has_bar_via} {
+          lappend columns [list $centre $inside]
+          foreach sbox $inside {
+            set half_stack [expr {max($half_stack, ([$sbox xMax] - [$sbox xMin]) / 2)}]
+          }
+        }
+      }
+      if {![llength $columns]} continue
+      # the net's M9 straps between the stacks over the macro
+      for {set x [expr {[$core xMin] + [dbu $offset]}]} {$x + $m9_half <= [$core xMax]} {incr x [dbu $mesh_pitch_m9]} {
+        if {$x - $half_stack < $mx0 || $x + $half_stack > $mx1} continue
+        set nearest [lindex [lsort -integer -index 0 [lmap column $columns {
+          list [expr {abs([lindex $column 0] - $x)}] {*}$column
+        }]] 0]
+        lassign $nearest distance centre sboxes
+        set dx [expr {$x - $centre}]
+        foreach sbox $sboxes {
+          if {[$sbox isVia]} {
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} { set via [$sbox getTechVia] }
+            set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2 + $dx}]
+            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            set copy [odb::dbSBox_create $swire $via $cx $cy STRIPE]
+            if {[$copy xMin] != [$sbox xMin] + $dx || [$copy yMin] != [$sbox yMin]} {
+              error "a stack via copied to ($cx, $cy) does not keep its shape"
+            }
+          } else {
+            odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $dx}] [$sbox yMin] \
+                [expr {[$sbox xMax] + $dx}] [$sbox yMax] [$sbox getWireShapeType]
+          }
+          incr copied
+        }
+      }
+    }
+  }
+  puts "pdn: $copied stack shapes copied under the M9 straps between the stacks over the macros"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
