@@ -178,11 +178,12 @@ Revision  Port                Endpoint                                    Hold a
 ========  ==================  ==========================================  ============
 1.0       mem_rsp_data[92]    Walker memory-response register             +4.97 ps
 1.1       mem_rsp_data[92]    Walker memory-response register             +4.77 ps
-atc4p     csr_wdata[0]        CSR write data register                     +6.9 ps
+atc4p     csr_wdata[10]       CSR write data register                     +4.0 ps
 ========  ==================  ==========================================  ============
 
-The derivative's row comes from its first full pass (section 11), which is not
-signed off.
+The derivative's row comes from its second whole sign-off run (layout of
+commit 48f655a, whose grid adds via stacks over the macros); its first full
+pass had +6.9 ps at csr_wdata[0]. The derivative is not released (section 11).
 
 6 Scan
 ======

@@ -310,7 +310,8 @@ Sum                                                        16
 The routed trials of the grid and their measured drops are recorded in the
 runs. The measured worst points are the tag macros beyond the last bump row,
 at 20.2 mV on VDD and 18.5 mV on VSS, so the estimate above is low there by
-about 4 mV.
+about 4 mV. The derivative's drop map (section 9.8) places most of that
+excess in the stacks and bars inside the macro, which the table puts at 3 mV.
 
 4 Clocking
 ==========
@@ -775,16 +776,34 @@ derivative's settings from ``flow/atc4p_config.tcl``.
 The supply grid is built by the rule of section 3.4 and held to the same drop
 limit, 3% of the supply on each rail. The feed points are the derivative's own.
 ``make atc4p-power-sources`` writes them to ``signoff/atc4p.sources.toml`` from
-the derivative's layout. On its first full pass the sign-off found a worst
-static drop of 2.49% on VDD, at bank 2's tag macro, and 3.26% on VSS, at bank
-1's tag macro in the north-west corner, over the limit. The tag macros are the
-worst points on both rails (18 to 23 mV). The two at the north edge drop about
-4 mV more on VSS than the two at the south edge, although the top row of VSS
-bumps lies 33 um from the north edge and the bottom row 38 um from the south
-edge, so the depth beyond the last bump row of section 3.4 does not explain
-it. The grid's straps and feed points are still those of atc's rule and are
-to be derived again from the derivative's own current map, so the drop on VSS
-is an open item of the derivative.
+the derivative's layout.
+
+On the first full pass the sign-off found a worst static drop of 2.49% on
+VDD and 3.26% (22.8 mV) on VSS, over the limit, at bank 1's tag macro in the
+north-west corner. The tag macros were the worst points on both rails, at 18
+to 23 mV, while the cells around them stayed under 12 mV. The analysis's map
+of that layout shows where the rest comes from. It draws a macro's current
+through the supply bars near the macro's centre, and each via stack from an
+M4 bar to M9 has a single V5 cut (11.8 ohm) in a stack of about 20 ohm, so
+the few stacks nearest the centre carried about 0.5 mA each, and the stacks
+and bars inside a tag macro took 8 to 15 mV, against the 3 mV estimated in
+section 3.4. How far the centre lies from the stacked strap of each net over
+the macro, and which bars near it the wide M8 straps had cleared, set how
+much each macro dropped; that, not the distance to the bumps, made the north
+tag macros worse.
+
+The tag macros have the highest current density of the block (7.9 uA/um2),
+so the derivative's grid adds stacks where they draw it: every M9 strap
+between the stacks that crosses a macro gets the stacks of its net down to
+the macro's M4 bars as well, copied from the nearest stacked strap of its net
+over the same macro (``macro_split_stacks`` in ``flow/atc4p_config.tcl``).
+Each macro so has about twice the stacks of each net, in columns 2.5 um
+from the old ones. The copies take room on M5 to M7 over the macros only,
+where signals may still pass; the rows keep all their tracks, and the router
+left no marker. The M9 straps did not move, so the feed points are unchanged. The grid of atc does not set it and
+its database is unchanged. With it, the worst drop is 2.21% (15.5 mV) on VDD,
+at bank 2's descriptor macro, and 2.59% (18.1 mV) on VSS, at bank 2's tag
+macro, both within the limit (``runs/atc4p_first.rst``, section 6).
 
 The 16 scan chains stay within one flop of each other, with a lockup latch
 where a chain passes from one clock to the other. Each chain's clk_core flops

@@ -179,11 +179,125 @@ the testbench tells that delay. The testbench is locked, and the
 derivative's patch changes it only to read the package, so no test was added
 for them; they are listed as a weakness.
 
-6. What was not run
+6. The grid over the macros
+===========================
+
+The map of the first pass's drop, from ``signoff run signoff/atc4p.toml
+--only ir`` on the same layout rebuilt from commit 069f28a (the same 22.8 mV
+on VSS), showed where the tag macros lose it. The analysis draws a macro's
+current through the supply bars near the macro's centre, on M4, and each via
+stack from a bar up to an M9 strap has one V5 cut (11.8 ohm) in about 20 ohm.
+At the north-west tag macro the stacks of the one stacked VSS strap over the
+macro, 0.7 um from its centre, carried about 0.5 mA each, and the cells
+around the macro stood at 7 to 8 mV, so about 15 mV of the 22.8 mV lay in
+the stacks and bars inside the macro, against the 3 mV that the
+specification's section 3.4 had estimated. How far each macro's centre lies
+from the stacked strap of each net, and which bars near it the wide M8 straps
+had cleared, set how much it dropped; this, not the distance to the bumps,
+made the north tag macros worse.
+
+The worst drop at some of the macros is listed below, read from the drop
+maps that the sign-off writes (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``), for the first pass and, from the second whole run
+below, for the grid that followed (mV).
+
+=============================  =========  =========  =========  =========
+Macro                          VDD first  VSS first  VDD then   VSS then
+=============================  =========  =========  =========  =========
+Bank 1 tag 0 (north-west)      12.3       22.8       9.2        16.2
+Bank 2 tag 0 (north-east)      11.1       22.2       7.4        18.1
+Bank 0 tag 1 (south-west)      14.0       18.5       10.9       12.4
+Bank 2 tag 1 (north-east)      17.4       16.7       12.6       13.8
+Bank 2 descriptor 0            17.0       7.3        15.5       6.0
+=============================  =========  =========  =========  =========
+
+The tag macros have the highest current density of the block, so the
+derivative's grid now adds stacks over the macros: each M9 strap between the
+stacks that crosses a macro gets the stacks of its net down to the macro's
+bars as well, copied from the nearest stacked strap of its net over the same
+macro (``macro_split_stacks``, set in ``flow/atc4p_config.tcl`` only). This
+copied 20,560 stack shapes. The M9 straps did not move, so the feed points
+stay as written. The layout was built again from the grid stage (commit
+48f655a): the router left no marker, global routing left 508 tracks over the
+adjusted capacity, all with free tracks (largest demand 0.98 of capacity,
+none over), and setup at global route was +37.1 ps. The grid of atc does not
+set the switch: its grid stage, run again with the new script on its own
+tapcell database, wrote the same DEF (sha256 e248cf14...).
+
+The project's checks passed on the new layout (``make atc4p-checks``): the
+floorplan and scan check with the pin order (chains of 1,901 and 1,902 flops),
+the four-state runs, the SLVT share (6.11%), both clock trees, the scan shift
+through all 16 chains, and equivalence of the final netlist with the RTL.
+
+The second whole sign-off of the derivative (``signoff run
+signoff/atc4p.toml -j 4 --record``, commit 8f8ce68, layout of 48f655a) ended
+as below.
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 7870 s
+            pass drop/VDD: 2.2074 % (at most 3), 15.5 mV at g_bank[2].u_bank.g_desc[0].u_desc.u_macro (302.68, 180.384)
+            pass drop/VSS: 2.5871 % (at most 3), 18.1 mV at g_bank[2].u_bank.g_tag[0].u_tag.u_macro (259.24, 211.296)
+    SIGNOFF PASS atc4p: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  =================================================
+Figure                          Value
+==============================  =================================================
+Setup, func, SS                 +49.4 ps, eng0_rsp_ready to a response port's
+                                egress register (egress[23])
+Hold, func, FF                  +4.0 ps, csr_wdata[10] to the CSR write data
+                                register
+Setup, shift, SS                +2,091 ps
+Port clock skew, clk_core, SS   13.3 ps (at most 44.4), 2,081 port registers
+Drop, VDD                       2.21% (15.5 mV) at bank 2's descriptor macro
+Drop, VSS                       2.59% (18.1 mV) at bank 2's tag macro
+Power on the workload (TT)      147.4 mW
+Sustained rate, hit latency     3.133 lookups a cycle, 15 cycles, spread 0
+Cells (sign-off count)          114,620, buffers and ties aside
+Die area                        70,357 um2
+Coverage                        98.6% of lines, 97.7% of branches
+Mutants                         29 of 30, 17 of 20 in control logic (2 more
+                                proved equivalent), the same survivors
+DRC                             148 of the die's 736 windows, no judged marker
+==============================  =================================================
+
+An earlier start of the same run on the same layout was stopped once its drop
+check had passed, since that check then failed only on the pending row of
+the drop, which had to go.
+
+7. make signoff
+===============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+069f28a with an empty build folder. It rebuilt the revision 1 layout, whose
+18 recorded figures came out equal to those of the released layout in
+``runs/signoff.csv``, and ended in SIGNOFF PASS at level ``atc`` (28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record), with the project's checks
+passed. The two sign-offs that ran beside it were stopped by the kernel for
+lack of memory, neither having failed a check: the derivative's (layout of
+the first pass), while a drop analysis of the derivative ran beside the two,
+and later revision 2's, while the derivative's second whole run ran beside
+it. A whole sign-off's own process reached 13 to 19 GB here, beyond the 17 GB
+a sign-off at four threads had been planned at. Revision 2's sign-off then
+ran again by ``make signoff-eco1 SIGNOFF_FLAGS=--record`` in the same build,
+with a swap file added. Its project checks passed again, and its sign-off
+passed every check that had reported when this record was written (lock,
+size, structure, placement, design, frozen, coverage, equiv, bench, rtl,
+parasitics, electrical, slack, corners, grid, lvs, crossings, power, gatesim,
+ir, macros, exceptions, constrained, clocks, sdc and routing); its DRC and
+mutant checks were still running, so no verdict of revision 2 from this
+build is claimed here.
+
+The commits after 069f28a change the derivative's settings, documents, the
+pending list, pictures and the grid script, whose new part runs only where a
+design sets ``macro_split_stacks``, which atc does not. The grid stage of
+atc, run again with the new script on the tapcell database of that build,
+wrote the same DEF, so the layouts of both revisions are those signed off
+here.
+8. What was not run
 ===================
 
 The derivative's hand-off views, its pin order table and its integration
-notes were not built; they follow at its release. The grid and feed points
-were not derived again, so the drop on VSS stays open. The performance
+notes were not built; they follow at its release. The performance
 model's check (``make perf``) fails on seeds 1 and 4 of its 8,000-cycle
 window (specification, section 9.5) and stands in ``signoff/pending``.

@@ -39,6 +39,8 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `atc4p_first`_ (placed)        placed           -80.0      -579.7     -6.2      0.096     --     19,101
 `atc4p_first`_ (first route)   detailed route   +33.7      0.0        +10.0     0         11     --
 `atc4p_first`_ (5946f8f)       sign-off         +33.0      0.0        +6.9      0         0      20,346
+`atc4p_first`_ (macro stacks)  global route     +37.1      0.0        +10.0     0         --     --
+`atc4p_first`_ (8f8ce68)       sign-off         +49.4      0.0        +4.0      0         0      20,340
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -70,4 +72,6 @@ extracted wires, before the sign-off; the second is the sign-off of revision
 The derivative's rows give its placed design before timing repair (the worst
 path is scan_out[0]; inside the block it is -43.4 ps), its first detailed
 route with the router's 11 V7 markers and its slack on the global routes,
-and its first whole sign-off, which failed on the drop on VSS alone.
+its first whole sign-off, which failed on the drop on VSS alone, and the
+global routes and the whole sign-off (SIGNOFF PASS) of its layout with via
+stacks over the macros (commit 48f655a).
