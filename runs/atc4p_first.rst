@@ -280,13 +280,13 @@ and later revision 2's, while the derivative's second whole run ran beside
 it. A whole sign-off's own process reached 13 to 19 GB here, beyond the 17 GB
 a sign-off at four threads had been planned at. Revision 2's sign-off then
 ran again by ``make signoff-eco1 SIGNOFF_FLAGS=--record`` in the same build,
-with a swap file added. Its project checks passed again, and its sign-off
-passed every check that had reported when this record was written (lock,
-size, structure, placement, design, frozen, coverage, equiv, bench, rtl,
-parasitics, electrical, slack, corners, grid, lvs, crossings, power, gatesim,
-ir, macros, exceptions, constrained, clocks, sdc and routing); its DRC and
-mutant checks were still running, so no verdict of revision 2 from this
-build is claimed here.
+with a swap file added. Its project checks passed again, and it ended as
+below, its 18 recorded figures equal to those of release 1.1.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 7201 s
+    SIGNOFF PASS atc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The commits after 069f28a change the derivative's settings, documents, the
 pending list, pictures and the grid script, whose new part runs only where a
