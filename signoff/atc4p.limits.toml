@@ -103,4 +103,8 @@ max = 4
 figure = "bench_sustained_lookups_per_cycle"
 min = 3.0
 
-# the outline joins these limits when it is frozen at the first full pass
+# outline frozen at the first full pass: die 313.20 x 224.64 um, 1.4 to 1, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 70356.5
+max = 70358.0

@@ -112,13 +112,5 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Frozen at the first full pass: die 313.20 x 224.64 um, 1.4 to 1, from 50%
-# starting utilization. It joins the locked limits at release.
-[[goal]]
-figure = "die_area_um2"
-min = 70356.5
-max = 70358.0
+# The outline frozen at the first full pass (die 313.20 x 224.64 um) is a
+# goal of the locked limits.
