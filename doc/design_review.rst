@@ -177,3 +177,36 @@ D4-2   The plan let a path that cannot close take  Serious   No fallback to 16 c
        setup slack at global route                                                                       derivative at SS before routing (make
                                                                                                          atc4p-timing-report)
 =====  ==========================================  ========  ==========================================  ==========================================
+
+The first full pass of the derivative showed that its rate rested on the
+walker, and four more findings followed from the walker's figures. They are
+listed below. The fix of all four is the walker of the ATC specification,
+section 9.5, with linger registers that take a filled walk's linger off its
+memory-read id.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+D4-3   The rate was set by the draw of one         Serious   The linger moves off the memory-read id     Workload run on the derivative's RTL in
+       window. A walk held its id about 124                  into four linger registers, so a walk is    the team's simulator at seeds 1 to 8
+       cycles, 16 of them linger that no miss of             held about 112 cycles (8 / 112 = 0.071      (make atc4p-seeds), each at least 3.0.
+       the testbench's workload uses, so eight               walks a cycle)                              Performance model over 50 seeds at 8,000
+       walks gave 0.0645 walks a cycle against                                                           cycles (make perf), each at least 3.0
+       0.060 needed, and the model gave 2.881
+       and 2.933 for seeds 1 and 4
+D4-4   A release of the linger by load would make  Minor     The linger is kept at every load, in the    Race run of the derivative's testbench,
+       a lookup of the same key that compared                linger registers, so no release by load is  case 1: an idle walker with racing misses
+       before the fill walk again, with a second             needed                                      of one key, the descriptor read at most
+       table read and a second fill                                                                      twice
+D4-5   A walk freed before its own fill is         Minor     The linger registers keep the parking       Race run, case 2: a saturated walker with
+       written makes every miss of the key and               function while the id is freed, a register  a racing miss and a hit turned into a
+       every waiting hit turned into a miss at F2            counts from the cycle the bank takes the    miss at F2 of one key. Walker assertions
+       walk again, so one busy key can hold                  fill to 13 cycles after it is written, and  a_parked_on_busy and the park-edge
+       several ids in turn                                   nothing parks at the edge that frees a      assertion in every run
+                                                             walk or register
+D4-6   The capacity figures were optimistic: 108   Minor     The figures of the ATC specification,       Performance model over 50 seeds with
+       cycles is the active walk only, a walk is             section 9.5, count 112 cycles and give      walks and credits held (make perf)
+       held 111 to 113 cycles until the bank                 the break-even at 2.38% misses, and the
+       takes the fill, and the credit loop is                model reports walks and credits held
+       next (18.7 to 18.9 of 20 credits held)
+=====  ==========================================  ========  ==========================================  ==========================================

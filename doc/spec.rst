@@ -88,6 +88,20 @@ record is registered. A bank that is not granted holds the hit at its compare
 register. With four pipelines every bank is granted every cycle unless the
 walker has waited four cycles, when one pipeline is kept for it.
 
+The grant follows a round-robin order of the banks that starts at a lead bank.
+A requesting bank is granted when fewer than L requesting banks come before it
+in that order, where L is NUM_DIST_PIPES, or NUM_DIST_PIPES - 1 in a cycle in
+which the walker's result has waited four cycles or more. The first requesting
+bank in the order that is not granted becomes the lead bank of the next cycle,
+and in a cycle with no refusal the lead bank is kept. The walker's result takes
+the lowest pipeline that no bank's record takes two cycles later, and its wait
+count returns to 0 when it is taken. The lead bank is bank 0 after a core
+reset. With four pipelines the walker's result is therefore taken at most
+seven cycles after it is ready, however many banks request, and while all four
+banks request every cycle the refusals pass from each bank to the one before
+it in the order (bank 2, then 1, 0, 3 when bank 3 leads), so each bank is
+refused once in every four refusals.
+
 1.3 Flow control
 ----------------
 
@@ -700,37 +714,74 @@ assertion (``queue_contiguous``) holds the valid bits contiguous from entry 0.
 9.5 Walker margin
 -----------------
 
-With 20 credits the walker sets the rate. A walk is held for about 124 cycles
-in the model and about 127 in the testbench's workload run,
-about 105 of table reads and cycles in the block and then its fill and 16
-cycles of linger (section 1.5). Eight walks therefore take about 0.0645 walks a
-cycle, against 3.0 x 0.02 = 0.06 needed at 3.0 lookups a cycle with 2% misses.
-Section 2.2 counts 105 cycles and 0.076 walks a cycle, but a walk is freed only
-after its fill and linger, so 0.0645 is the derivative's margin, 7.5% above the
-need. A window with 2.2% misses needs 0.066 walks a cycle, which caps the rate
-near 2.9.
+On the testbench's workload every miss is a new key, so every miss walks, and
+at 3.0 lookups a cycle with 2% misses the walker must start 0.060 walks a
+cycle. Under the rule of section 1.5 a walk holds its memory-read id for about
+124 cycles in the model: about 108 of table reads and cycles in the block, 3
+to 5 until the bank takes the fill, and 16 cycles of linger. Eight walks then
+give 8 / 124 = 0.0645 walks a cycle, and a window of 8,000 cycles that draws
+2.2% misses caps the rate near 2.9. The model gave 2.881 and 2.933 for seeds 1
+and 4 with the walker holding 7.6 to 8.0 of its walks. The linger serves a
+miss of the same key that compared before the fill was written, and on this
+workload no such miss comes, so the 16 cycles are spent for nothing.
 
-The model's rates for the taken settings are listed below, from the command of
-section 9.1 with ``--num-dist-pipes 4 --num-slots 20 --req-queue-depth 3``, and
-with ``--window 20000`` for the last column. The walker holds 7.59 to 8.00 of
-its 8 walks over the window of 8,000 cycles.
+The derivative therefore moves the linger off the memory-read id into four
+linger registers (``NUM_LINGERS`` of ``atc_pkg``). Each holds a key, its
+descriptor and a count. The rules are listed below. They apply to atc4p
+alone, and atc and atc-eco1 keep the walker of section 1.5.
 
-====  ==================  ===================
-Seed  8,000 cycles        20,000 cycles
-====  ==================  ===================
-1     2.881               3.036
-2     3.188               3.126
-3     3.080               3.026
-4     2.933               3.041
-5     3.198               3.175
-====  ==================  ===================
+1. A walk whose fill has been taken by the bank, with no entry parked on it
+   and a linger count above 0, moves to the lowest free linger register: its
+   key and descriptor are copied, the register counts down the rest of the
+   walk's 16 cycles, and the walk's id is freed at the same edge. One walk
+   moves in a cycle, the lowest-numbered one.
+2. A walk does not move in a cycle in which the miss in the intake register
+   parks on it. The miss parks on the walk, goes to the pool with the walk's
+   result, and the walk moves once no entry is parked on it.
+3. A miss whose key matches no walk that will fill but matches a linger
+   register parks on that register. The walker sends it to the pool with the
+   register's descriptor and status OK, by the same drain as a walk's
+   lookups. A walk match is taken before a linger register match.
+4. A linger register is freed when its count is 0 and no entry is parked on
+   it. In a cycle in which the intake's miss parks on it, it is not freed,
+   so nothing parks on a register at the edge that frees it.
+5. When every linger register is busy, a walk keeps its id and lingers as in
+   section 1.5. It moves as soon as a register is free while its count is
+   above 0, and is freed when the count reaches 0.
+6. A walk that ends in a fault, or that a shootdown made no-fill, has no fill
+   to share and never moves. It keeps its id for its linger as in section 1.5,
+   since no miss parks on it.
+7. A shootdown of context C marks every linger register of C from the
+   command to completion, and one loaded in the shootdown's last cycle one
+   cycle later, as for walks. A marked register takes no new entry and is
+   freed as soon as no entry is parked on it. A lookup of C accepted after
+   the command therefore never gets the descriptor of a register, and one
+   parked before the command gets it, which the shootdown rule allows.
+8. A core reset clears every linger register with the walks.
 
-On the testbench's window of 8,000 cycles the model falls below 3.0 for seeds
-1 and 4, whose windows drew more misses (hit rates 0.9778 and 0.9777). The
-testbench measures one window of that length, so its workload run can fall on
-either side of 3.0. This is a known weakness of the derivative. The
-derivative's check in ``make perf`` fails on those two seeds and stays in as a
-miss of the goal (ATC lookup-path performance model, section 5.5).
+Nothing is let go before its own fill is written. The count starts when the
+bank takes the fill, in cycle c, and the bank writes it at F2 in cycle c + 3,
+while the register lingers to c + 16. A miss of the key that compared before
+c + 3, or a waiting hit that F2 turns into a miss, reaches the walker within
+those cycles and parks. A miss of the key that reaches the walker after the
+register is freed walks again, as in atc, which costs a second table read and
+a second fill of the same key. The bank's fill re-reads the set, so a second
+fill rewrites the way that holds the key and the set never holds two copies.
+
+A walk is now held for about 112 cycles under load, the 108 of its reads and
+cycles in the block and 3 to 5 until the bank takes the fill. Eight walks give
+8 / 112 = 0.071 walks a cycle, which covers 3.0 lookups a cycle up to 2.38%
+misses. That is a break-even and not a margin. The margin comes from the
+spread of the miss rate over a window, and is measured by the model over 50
+seeds and by the testbench's workload run over seeds 1 to 8 (section 9.9).
+Four linger registers are enough, because walks end at most 0.071 a cycle
+and each register is held about 17 cycles, about 1.2 registers busy on
+average. With all four busy a walk only lingers as before, so the rule costs
+nothing in that case.
+
+The ports' credit loop is the next limit: in the model with an early release
+18.7 to 18.9 of the 20 credits are held, and a port is out of credit in 6 to
+9% of cycles.
 
 9.6 Outline
 -----------
