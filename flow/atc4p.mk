@@ -10,6 +10,7 @@ D4_DIR      ?= $(BUILD)/atc4p
 D4_SRC      := $(D4_DIR)/src
 D4_DESIGN   := $(D4_DIR)/design.json
 D4_PATCH    := derivative/atc4p.patch
+D4_TB_PATCH := $(wildcard derivative/atc4p_tb.patch)
 D4_SETTINGS := flow/atc4p_config.tcl
 D4_COPY     := design.json rtl tb tests model tools/bench_sim.sh tools/simulate.sh
 D4_CHECKS   := $(D4_DIR)/checks
@@ -33,9 +34,9 @@ atc4p-src: $(D4_DESIGN)
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
 
-$(D4_DIR)/src.sha: $(ECO_PATCH) $(D4_PATCH) $(shell git ls-files $(D4_COPY) 2>/dev/null)
+$(D4_DIR)/src.sha: $(ECO_PATCH) $(D4_PATCH) $(D4_TB_PATCH) $(shell git ls-files $(D4_COPY) 2>/dev/null)
 
-# Revision 2 first, then the derivative's settings. The copy's design
+# Revision 2 first, then the derivative's settings and its testbench runs. The copy's design
 # description names its files from the project's root.
 $(D4_DESIGN): $(D4_DIR)/src.sha
 	rm -rf $(D4_SRC)
@@ -43,6 +44,7 @@ $(D4_DESIGN): $(D4_DIR)/src.sha
 	tar -cf - $(D4_COPY) | tar -xf - -C $(D4_SRC)
 	patch -p1 -s --no-backup-if-mismatch -d $(D4_SRC) < $(ECO_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(D4_SRC) < $(D4_PATCH)
+	$(if $(D4_TB_PATCH),patch -p1 -s --no-backup-if-mismatch -d $(D4_SRC) < $(D4_TB_PATCH))
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	  d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
