@@ -697,9 +697,11 @@ the changes listed below.
 File                  Change
 ====================  ==========================================================
 rtl/atc_pkg.sv        NUM_DIST_PIPES, NUM_SLOTS, SLOT_W and REQ_QUEUE_DEPTH take
-                      the values of section 9.1
+                      the values of section 9.1, and NUM_LINGERS (4) is added
 rtl/atc_req_port.sv   Each bank queue holds REQ_QUEUE_DEPTH entries, in place of
                       exactly two registers (head and tail)
+rtl/atc_walker.sv     Linger registers of section 9.5. A miss entry names a walk
+                      or a linger register, and the drain serves both
 tb/atc_tb.sv          The credit count and the expected CONFIG value are read
                       from the design package (``atc_pkg::NUM_SLOTS``,
                       ``NUM_WALKS`` and ``NUM_DIST_PIPES``), and nothing else
@@ -710,6 +712,14 @@ Entry 0 of a queue is the head and loads from entry 1 on a pop, so the head
 still comes straight from a register. Each entry has a clock gate of its own.
 A full queue takes no write, even when it pops in the same cycle. A new
 assertion (``queue_contiguous``) holds the valid bits contiguous from entry 0.
+
+A miss entry names the walk or linger register it is parked on by a 4-bit
+source (walks 0 to 7, registers 8 to 11). The drain's round-robin runs over
+all twelve, and a register drains with status OK and no fill. New assertions
+in the walker hold that no entry is parked on a free walk or register
+(``a_parked_on_busy``, which also sees a park made at the freeing edge one
+cycle later), that a park never goes to a walk or register freed at the same
+edge, and that neither is freed with an entry parked on it.
 
 9.5 Walker margin
 -----------------
