@@ -25,7 +25,7 @@ ifneq ($(abspath $(ATC_DIR)),$(abspath $(D4_DIR)))
 
 .PHONY: atc4p-src atc4p-synth atc4p-floorplan atc4p-place atc4p-timing-report atc4p-cts atc4p-repair \
         atc4p-global-route atc4p-route atc4p-gds atc4p-bench atc4p-bench-sim atc4p-checks \
-        atc4p-check-final atc4p-equiv atc4p-images atc4p-power-sources atc4p-pin-order \
+        atc4p-check-final atc4p-equiv atc4p-images atc4p-power-sources atc4p-pin-order atc4p-pin-order-doc \
         atc4p-early signoff-atc4p
 
 atc4p-src: $(D4_DESIGN)
@@ -91,7 +91,13 @@ atc4p-power-sources: atc4p-synth
 	@$(D4_MAKE) power-sources
 
 atc4p-pin-order: atc4p-synth
-	@$(D4_MAKE) pin-order
+	@$(D4_MAKE) pin-order PIN_ORDER_NOTES=doc/integration_atc4p.rst PIN_ORDER_INCLUDE=pin_order_atc4p.rst \
+	  PIN_ORDER_TARGET="make atc4p-pin-order-doc"
+
+# The derivative's pin order tables, copied into its integration notes from
+# its final layout.
+atc4p-pin-order-doc: atc4p-pin-order
+	cp $(D4_DIR)/reports/pin_order.rst doc/pin_order_atc4p.rst
 
 # ----------------------------------------------------------------------------
 # Bench and checks of the derivative
@@ -119,6 +125,20 @@ atc4p-checks: atc4p-synth
 	  $(D4_MAKE) checks || status=1; \
 	  $(D4_MAKE) equiv-final || status=1; \
 	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the derivative
+# ----------------------------------------------------------------------------
+
+# The view rules of views.mk, run with ATC_DIR set to the derivative's folder,
+# so they read its final database and write build/atc4p/views.
+.PHONY: atc4p-views atc4p-views-compare
+
+atc4p-views: atc4p-gds
+	@$(D4_MAKE) views VIEW_LEVEL=atc4p
+
+atc4p-views-compare: atc4p-views
+	@$(D4_MAKE) views-compare VIEW_LEVEL=atc4p
 
 # ----------------------------------------------------------------------------
 # Sign-off of the derivative

@@ -180,11 +180,15 @@ power-sources: $(FINAL_DIR)/atc.def
 # since the pins stay where the floorplan put them. pin-order-doc copies the
 # tables into doc/, and is run on the final layout only.
 PIN_ORDER_DEF    ?= $(FINAL_DIR)/atc.def
+PIN_ORDER_NOTES   ?=
+PIN_ORDER_INCLUDE ?=
+PIN_ORDER_TARGET  ?=
 PIN_ORDER_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no), with local changes)
 
 pin-order: $(PIN_ORDER_DEF)
 	@mkdir -p $(REPORT_DIR)
-	DEF=$< OUT=$(REPORT_DIR)/pin_order.rst COMMIT="$(PIN_ORDER_COMMIT)" \
+	DEF=$< OUT=$(REPORT_DIR)/pin_order.rst COMMIT="$(PIN_ORDER_COMMIT)" NOTES="$(PIN_ORDER_NOTES)" \
+	  NOTES_INCLUDE="$(PIN_ORDER_INCLUDE)" PIN_ORDER_TARGET="$(PIN_ORDER_TARGET)" \
 	  $(PNR) flow/pin_order.tcl > $(REPORT_DIR)/pin_order.log 2>&1
 	@tail -1 $(REPORT_DIR)/pin_order.log
 
@@ -208,18 +212,25 @@ signoff-atc: $(FINAL_DIR)/atc.gds
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
-# Every level, two whole sign-offs at a time: revision 1 and then the ECO of
-# revision 2 on its routed layout, and beside them the derivative atc4p on
-# its own layout.
+# Every level, one whole sign-off at a time: revision 1, the ECO of revision 2
+# on its routed layout, and the derivative atc4p on its own layout. A whole
+# sign-off reached 13 to 19 GB in its own process beside 3 to 5 GB of tools,
+# so two side by side would leave no margin in the machine's 48 GiB. Each
+# level's log and peak memory are written to $(BUILD)/signoff.
+SIGNOFF_LEVELS := atc:signoff-atc atc-eco1:signoff-eco1 atc4p:signoff-atc4p
+
 signoff: $(FINAL_DIR)/atc.gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	  ( $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1; first=$$?; \
-	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 && exit $$first ) & revisions=$$!; \
-	  $(MAKE) --no-print-directory signoff-atc4p > $(BUILD)/signoff/atc4p.log 2>&1 || status=1; \
-	  wait $$revisions || status=1; \
-	  for level in atc atc-eco1 atc4p; do \
+	  for pair in $(SIGNOFF_LEVELS); do \
+	    level=$${pair%%:*}; target=$${pair#*:}; \
+	    bash tests/peak_memory.sh $(BUILD)/signoff/$$level.memory \
+	      $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  done; \
+	  for pair in $(SIGNOFF_LEVELS); do \
+	    level=$${pair%%:*}; \
 	    echo "== $$level"; grep -E '^(PASS|FAIL|OPEN) |SIGNOFF |failed|^ci:|case ' $(BUILD)/signoff/$$level.log | tail -n 40; \
+	    tail -n 1 $(BUILD)/signoff/$$level.memory; \
 	  done; \
 	  exit $$status
 
