@@ -54,7 +54,7 @@ class Lookup:
 
 class Walk:
     __slots__ = ("key", "bank", "set", "ctx", "reads_left", "next_cycle", "wants_req",
-                 "done", "end", "fill_due", "parked", "root_miss")
+                 "done", "end", "fill_due", "parked", "root_miss", "start", "taken")
 
     def __init__(self, key, bank, set_index, ctx):
         self.key = key
@@ -69,6 +69,19 @@ class Walk:
         self.fill_due = False
         self.parked = 0
         self.root_miss = False
+        self.start = 0
+        self.taken = 0
+
+
+class Linger:
+    """Linger register: key and descriptor of a walk whose id was freed."""
+
+    __slots__ = ("key", "until", "parked")
+
+    def __init__(self, key, until):
+        self.key = key
+        self.until = until
+        self.parked = 0
 
 
 # ----------------------------------------------------------------------------
@@ -235,7 +248,7 @@ class Model:
     def __init__(self, pipes=4, slots=16, queue_depth=2, miss_entries=16,
                  dist_stages=6, mem_latency=50, contexts="live", miss_rate=0.02,
                  miss_reuse=0.25, pattern="random", rsp_ready=None, senders=None,
-                 seed=1):
+                 lingers=0, fill_delay=0, seed=1):
         self.pipes = pipes
         self.slots = slots
         self.queue_depth = queue_depth
@@ -303,11 +316,14 @@ class Model:
         self.entries = []
         self.waiting = collections.deque()
         self.walks = [None] * NUM_WALKS
+        self.lingers = [None] * lingers
         self.res_queue = collections.deque()
         self.res_reg = None
         self.miss_rr = 0
         self.mem_rr = 0
         self.mem_inflight = collections.defaultdict(list)
+        self.fill_delay = fill_delay
+        self.fill_later = collections.defaultdict(list)
 
         # statistics
         self.cycle = 0
@@ -325,6 +341,13 @@ class Model:
         self.parks = 0
         self.walk_busy = 0
         self.walk_held = 0
+        self.walk_held_max = 0
+        self.linger_busy = 0
+        self.linger_busy_max = 0
+        self.linger_parks = 0
+        self.moves = 0
+        self.id_hold = 0
+        self.id_holds = 0
         self.miss_hold = 0
         self.miss_holds = 0
         self.hit_hold = 0
@@ -439,10 +462,13 @@ class Model:
                 self.tag_stage[bank] = (lookup, hit)
 
         # bank fill acceptance; F0..F2 hold the tag reads of the next three cycles
+        for walk in self.fill_later.pop(t, []):
+            self.fill_wait[walk.bank].append(walk)
         for bank in range(NUM_BANKS):
             if self.fill_busy[bank] == 0 and self.fill_write[bank] is None and self.fill_wait[bank]:
                 walk = self.fill_wait[bank].popleft()
                 walk.fill_due = False
+                walk.taken = edge
                 self.fill_busy[bank] = FILL_CYCLES
                 self.fill_write[bank] = (walk.set, walk.key)
 
@@ -514,7 +540,10 @@ class Model:
                 walk.done = True
                 walk.end = edge
                 walk.fill_due = True
-                self.fill_wait[walk.bank].append(walk)
+                if self.fill_delay:
+                    self.fill_later[edge + self.fill_delay].append(walk)
+                else:
+                    self.fill_wait[walk.bank].append(walk)
                 for entry in self.entries:
                     if entry[1] is walk:
                         self.res_queue.append(entry)
@@ -536,10 +565,18 @@ class Model:
                 break
 
         # free finished walks
-        for index, walk in enumerate(walks):
-            if (walk is not None and walk.done and not walk.fill_due and walk.parked == 0
-                    and edge >= walk.end + WALK_LINGER):
-                walks[index] = None
+        # A walk that this cycle's miss parks on does not move, and a register it parks on
+        # is kept, so that nothing parks on a register at the edge that frees it. A walk
+        # at the end of its count is freed all the same, and the miss waits.
+        if self.lingers:
+            self.release(edge, self.intake_target(t))
+        else:
+            for index, walk in enumerate(walks):
+                if (walk is not None and walk.done and not walk.fill_due and walk.parked == 0
+                        and edge >= walk.end + WALK_LINGER):
+                    walks[index] = None
+                    self.id_hold += edge - walk.start
+                    self.id_holds += 1
 
         # start the oldest waiting entry
         free = [index for index, walk in enumerate(walks) if walk is None]
@@ -551,6 +588,7 @@ class Model:
             walk.root_miss = not hit
             walk.reads_left = 2 if hit else 3
             walk.next_cycle = edge + ROOT_CYCLES
+            walk.start = edge
             walks[free[0]] = walk
             self.walk_starts += 1
             if not hit:
@@ -582,13 +620,72 @@ class Model:
                                 self.res_queue.append(entry)
                             break
                     else:
-                        self.waiting.append(entry)
+                        for register in self.lingers:
+                            if register is not None and register.key == lookup.key:
+                                entry[1] = register
+                                register.parked += 1
+                                self.parks += 1
+                                self.linger_parks += 1
+                                self.res_queue.append(entry)
+                                break
+                        else:
+                            self.waiting.append(entry)
                     break
         else:
             self.entries_full += 1
 
+        held = sum(1 for walk in walks if walk is not None)
+        lingering = sum(1 for register in self.lingers if register is not None)
         self.walk_busy += sum(1 for walk in walks if walk is not None and not walk.done)
-        self.walk_held += sum(1 for walk in walks if walk is not None)
+        self.walk_held += held
+        self.walk_held_max = max(self.walk_held_max, held)
+        self.linger_busy += lingering
+        self.linger_busy_max = max(self.linger_busy_max, lingering)
+
+    def intake_target(self, t):
+        """Walk or linger register that this cycle's miss will park on, if any."""
+        if len(self.entries) >= self.miss_entries:
+            return None
+        for offset in range(NUM_BANKS):
+            bank = (self.miss_rr + offset) % NUM_BANKS
+            if self.miss_q[bank] and self.miss_q[bank][0][1] <= t:
+                key = self.miss_q[bank][0][0].key
+                for holder in self.walks + self.lingers:
+                    if holder is not None and holder.key == key:
+                        return holder
+                return None
+        return None
+
+    def release(self, edge, intake):
+        walks = self.walks
+        lingers = self.lingers
+
+        # registers free at edge t, taken by the lowest-numbered walk that may move
+        free_registers = [index for index, register in enumerate(lingers) if register is None]
+
+        # linger registers counted out
+        for index, register in enumerate(lingers):
+            if (register is not None and register.parked == 0 and register is not intake
+                    and edge >= register.until):
+                lingers[index] = None
+
+        # walks with their fill taken, freed at the end of the count or moved
+        # The count runs from the edge the bank took the fill, not from the walk's end as
+        # in the walker of atc.
+        for index, walk in enumerate(walks):
+            if walk is None or not walk.done or walk.fill_due or walk.parked:
+                continue
+            if edge >= walk.taken + WALK_LINGER:
+                walks[index] = None
+            elif free_registers and walk is not intake:
+                lingers[free_registers.pop(0)] = Linger(walk.key, walk.taken + WALK_LINGER)
+                free_registers = []
+                walks[index] = None
+                self.moves += 1
+            else:
+                continue
+            self.id_hold += edge - walk.start
+            self.id_holds += 1
 
     # ------------------------------------------------------------------------
     # Runs
@@ -617,6 +714,12 @@ class Model:
             "walks_per_cycle": self.walk_starts / cycles,
             "walk_occupancy": self.walk_busy / cycles,
             "walks_held": self.walk_held / cycles,
+            "walks_held_max": self.walk_held_max,
+            "id_hold": self.id_hold / self.id_holds if self.id_holds else 0.0,
+            "lingers_busy": self.linger_busy / cycles,
+            "lingers_busy_max": self.linger_busy_max,
+            "linger_parks": self.linger_parks,
+            "moves": self.moves,
             "miss_credit_hold": self.miss_hold / self.miss_holds if self.miss_holds else 0.0,
             "hit_credit_hold": self.hit_hold / self.hit_holds if self.hit_holds else 0.0,
             "credits_held": self.credits_held / cycles / max(len(self.senders), 1),
@@ -671,10 +774,11 @@ def sweep_point(args):
 
 
 def workload_point(args):
-    workload, pipes, slots, depth, entries, dist_stages, window, seed = args
+    workload, pipes, slots, depth, entries, dist_stages, window, lingers, fill_delay, seed = args
     pattern, warm, measured = WORKLOADS[workload]
     model = Model(pipes=pipes, slots=slots, queue_depth=depth, miss_entries=entries,
-                  dist_stages=dist_stages, pattern=pattern, seed=seed)
+                  dist_stages=dist_stages, pattern=pattern, lingers=lingers, fill_delay=fill_delay,
+                  seed=seed)
     return args, model.run(warm, window or measured)
 
 
@@ -789,38 +893,58 @@ def parse_seeds(text):
     return seeds
 
 
+# per-seed figures: heading, format, key of the summary
+SEED_COLUMNS = [("lookups/cycle", "{:.3f}", "rate"), ("hit rate", "{:.4f}", "hit_rate"),
+                ("walks/cycle", "{:.4f}", "walks_per_cycle"), ("walks busy", "{:.2f}", "walk_occupancy"),
+                ("walks held", "{:.2f}", "walks_held"), ("held max", "{:.0f}", "walks_held_max"),
+                ("id hold", "{:.1f}", "id_hold"), ("lingers busy", "{:.2f}", "lingers_busy"),
+                ("lingers max", "{:.0f}", "lingers_busy_max"),
+                ("miss credit hold", "{:.1f}", "miss_credit_hold"),
+                ("hit credit hold", "{:.1f}", "hit_credit_hold"), ("credits held", "{:.1f}", "credits_held"),
+                ("out of credit", "{:.3f}", "credit_stalls")]
+
+WORKLOAD_HEADERS = (["workload", "pipes", "slots", "queue", "lingers", "seed"] +
+                    [heading for heading, _, _ in SEED_COLUMNS])
+
+
 def workload_rows(points, results):
     rows = []
     for point in points:
-        workload, pipes, slots, depth, _, _, _, seed = point
+        workload, pipes, slots, depth, _, _, _, lingers, _, seed = point
         r = results[point]
-        rows.append((workload, pipes, slots, depth, seed, f"{r['rate']:.3f}", f"{r['hit_rate']:.4f}",
-                     f"{r['walks_per_cycle']:.4f}", f"{r['walk_occupancy']:.2f}", f"{r['walks_held']:.2f}",
-                     f"{r['miss_credit_hold']:.1f}", f"{r['hit_credit_hold']:.1f}",
-                     f"{r['credits_held']:.1f}", f"{r['credit_stalls']:.3f}"))
+        rows.append((workload, pipes, slots, depth, lingers, seed) +
+                    tuple(form.format(r[name]) for _, form, name in SEED_COLUMNS))
     return rows
 
 
-WORKLOAD_HEADERS = ["workload", "pipes", "slots", "queue", "seed", "lookups/cycle", "hit rate",
-                    "walks/cycle", "walks busy", "walks held", "miss credit hold", "hit credit hold",
-                    "credits held", "no credit"]
+def spread_rows(points, results):
+    rows = []
+    values = {name: [results[point][name] for point in points] for _, _, name in SEED_COLUMNS}
+    for label, pick in (("min", min), ("mean", lambda v: sum(v) / len(v)), ("max", max)):
+        rows.append(("", "", "", "", "", label) +
+                    tuple(form.format(pick(values[name])) for _, form, name in SEED_COLUMNS))
+    return rows
 
 
 def setting_report(options):
     seeds = parse_seeds(options.seeds)
     points = [(options.workload, options.num_dist_pipes, options.num_slots, options.req_queue_depth,
-               options.num_miss_entries, options.dist_stages, options.window, seed) for seed in seeds]
+               options.num_miss_entries, options.dist_stages, options.window, options.linger_registers,
+               options.fill_delay, seed) for seed in seeds]
     with multiprocessing.Pool(min(options.jobs, 4)) as pool:
         results = dict(pool.map(workload_point, points))
 
     _, warm, window = WORKLOADS[options.workload]
     print(f"{options.workload.capitalize()} workload, {options.num_dist_pipes} pipelines, {options.num_slots} slots, "
           f"queue {options.req_queue_depth}, {options.num_miss_entries} miss entries, "
+          f"{options.linger_registers} linger registers, fill delay {options.fill_delay}, "
           f"{options.dist_stages} distribution stages, {options.window or window} measured cycles after {warm}")
-    print(table(workload_rows(points, results), WORKLOAD_HEADERS))
+    print(table(workload_rows(points, results) + spread_rows(points, results), WORKLOAD_HEADERS))
     rates = [results[point]["rate"] for point in points]
     print(f"Lookups a cycle over seeds {options.seeds}: {min(rates):.3f} to {max(rates):.3f}, "
           f"mean {sum(rates) / len(rates):.3f}")
+    worst = sorted(points, key=lambda point: results[point]["rate"])[:5]
+    print("Lowest seeds: " + ", ".join(f"{point[-1]} ({results[point]['rate']:.3f})" for point in worst))
     if options.target is None:
         return 0
 
@@ -835,9 +959,9 @@ def setting_report(options):
 
 def derivative_report(options):
     seeds = parse_seeds(options.seeds)
-    settings = [(4, 16, 2), (4, 16, 3), (4, 20, 2), (4, 20, 3), (2, 16, 2)]
-    points = [(workload, pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)
-              for workload in ("bench", "default") for pipes, slots, depth in settings for seed in seeds]
+    settings = [(4, 16, 2, 0), (4, 16, 3, 0), (4, 20, 2, 0), (4, 20, 3, 0), (4, 20, 3, 4), (2, 16, 2, 0)]
+    points = [(workload, pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, lingers, 0, seed)
+              for workload in ("bench", "default") for pipes, slots, depth, lingers in settings for seed in seeds]
     with multiprocessing.Pool(min(options.jobs, 4)) as pool:
         results = dict(pool.map(workload_point, points))
 
@@ -849,22 +973,24 @@ def derivative_report(options):
     print()
     print(f"Range over seeds {options.seeds}, bench workload against the default workload")
     rows = []
-    for pipes, slots, depth in settings:
-        bench = [results[("bench", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)]
-                 for seed in seeds]
-        default = [results[("default", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0, seed)]
-                   for seed in seeds]
+    for pipes, slots, depth, lingers in settings:
+        bench = [results[("bench", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0,
+                          lingers, 0, seed)] for seed in seeds]
+        default = [results[("default", pipes, slots, depth, options.num_miss_entries, options.dist_stages, 0,
+                            lingers, 0, seed)] for seed in seeds]
         rates = [r["rate"] for r in bench]
         others = [r["rate"] for r in default]
-        rows.append((pipes, slots, depth, f"{min(rates):.3f} to {max(rates):.3f}",
+        rows.append((pipes, slots, depth, lingers, f"{min(rates):.3f} to {max(rates):.3f}",
                      f"{sum(rates) / len(rates):.3f}",
                      f"{min(r['walk_occupancy'] for r in bench):.2f} to {max(r['walk_occupancy'] for r in bench):.2f}",
                      f"{min(r['walks_held'] for r in bench):.2f} to {max(r['walks_held'] for r in bench):.2f}",
+                     f"{sum(r['id_hold'] for r in bench) / len(bench):.1f}",
                      f"{min(r['miss_credit_hold'] for r in bench):.1f} to {max(r['miss_credit_hold'] for r in bench):.1f}",
                      f"{min(others):.3f} to {max(others):.3f}",
                      f"{sum(r['walks_per_cycle'] for r in default) / len(default):.4f}"))
-    print(table(rows, ["pipes", "slots", "queue", "bench lookups/cycle", "bench mean", "walks busy",
-                       "walks held", "miss credit hold", "default lookups/cycle", "default walks/cycle"]))
+    print(table(rows, ["pipes", "slots", "queue", "lingers", "bench lookups/cycle", "bench mean", "walks busy",
+                       "walks held", "id hold", "miss credit hold", "default lookups/cycle",
+                       "default walks/cycle"]))
     return 0
 
 
@@ -881,6 +1007,10 @@ def main():
     parser.add_argument("--num-slots", type=int, default=16)
     parser.add_argument("--req-queue-depth", type=int, default=2)
     parser.add_argument("--num-miss-entries", type=int, default=16)
+    parser.add_argument("--linger-registers", type=int, default=0,
+                        help="NUM_LINGERS of the derivative's walker, 0 for the walker of atc")
+    parser.add_argument("--fill-delay", type=int, default=0,
+                        help="cycles added before a finished walk offers its fill to the bank")
     parser.add_argument("--window", type=int, default=0, help="measured cycles, 0 for the workload's own")
     parser.add_argument("--target", type=float, help="fail if a seed gives fewer lookups a cycle")
     options = parser.parse_args()

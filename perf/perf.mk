@@ -4,8 +4,8 @@
 
 PERF_DIR ?= $(BUILD)/perf
 
-# derivative atc4p on the testbench's workload
-PERF_ATC4P := --workload bench --num-dist-pipes 4 --num-slots 20 --req-queue-depth 3 --seeds 1-5
+# derivative atc4p with its linger registers
+PERF_ATC4P := --num-dist-pipes 4 --num-slots 20 --req-queue-depth 3 --linger-registers 4
 
 .PHONY: perf
 
@@ -15,5 +15,7 @@ perf:
 	set -o pipefail; python3 perf/atc_perf.py --jobs 4 | tee $(PERF_DIR)/atc_perf.txt
 	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report derivative --seeds 1-5 \
 	    | tee $(PERF_DIR)/atc4p_table.txt
-	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report setting $(PERF_ATC4P) --target 3.0 \
-	    | tee $(PERF_DIR)/atc4p_check.txt
+	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report setting --workload default $(PERF_ATC4P) \
+	    --seeds 1-50 | tee $(PERF_DIR)/atc4p_default.txt
+	set -o pipefail; python3 perf/atc_perf.py --jobs 4 --report setting --workload bench $(PERF_ATC4P) \
+	    --seeds 1-50 --target 3.0 | tee $(PERF_DIR)/atc4p_check.txt
