@@ -393,7 +393,7 @@ proc source_net {net} {
     }
     if {$driver eq ""} break
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {^(BUF|HB)} $master]} {
       break
@@ -428,8 +428,8 @@ proc loads_behind_buffers {net {inverted 0}} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set parity [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[loads_behind_buffers [$output getNet] $parity]
@@ -447,7 +447,8 @@ proc loads_behind_buffers {net {inverted 0}} {
 
 # Each chain is walked from its scan input, one scan input (or lockup latch)
 # after the other, to the scan output. Repair may put an inverter pair in
-# front of a scan input, which keeps the chain.
+# front of a scan input, which keeps the chain, and it also takes clock
+# inverters (CKINVDC) for data nets.
 set chain_heads 0
 set chain_lengths {}
 set chain_faults {}
