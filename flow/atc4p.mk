@@ -157,4 +157,16 @@ signoff-atc4p: atc4p-gds
 	    --out $(D4_SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
+# ----------------------------------------------------------------------------
+# Workload over seeds
+# ----------------------------------------------------------------------------
+
+# The workload run at seeds 1 to 8 in the simulator, with the walker monitor
+# bound in, as one table. It fails on a failed run or a seed below 3.0
+# lookups a cycle.
+.PHONY: atc4p-seeds
+
+atc4p-seeds: $(D4_DESIGN)
+	cd $(D4_SRC) && BUILD_DIR=$(abspath $(D4_DIR))/seeds THREADS=$(THREADS) bash tests/atc4p_seeds.sh
+
 endif
