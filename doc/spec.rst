@@ -91,16 +91,18 @@ walker has waited four cycles, when one pipeline is kept for it.
 The grant follows a round-robin order of the banks that starts at a lead bank.
 A requesting bank is granted when fewer than L requesting banks come before it
 in that order, where L is NUM_DIST_PIPES, or NUM_DIST_PIPES - 1 in a cycle in
-which the walker's result has waited four cycles or more. The first requesting
-bank in the order that is not granted becomes the lead bank of the next cycle,
-and in a cycle with no refusal the lead bank is kept. The walker's result takes
-the lowest pipeline that no bank's record takes two cycles later, and its wait
-count returns to 0 when it is taken. The lead bank is bank 0 after a core
-reset. With four pipelines the walker's result is therefore taken at most
-seven cycles after it is ready, however many banks request, and while all four
-banks request every cycle the refusals pass from each bank to the one before
-it in the order (bank 2, then 1, 0, 3 when bank 3 leads), so each bank is
-refused once in every four refusals.
+which the walker's result has waited four cycles or more, the cycle in which
+it is taken included. The first requesting bank in the order that is not
+granted becomes the lead bank of the next cycle, and in a cycle with no
+refusal the lead bank is kept. The walker's result takes the lowest pipeline
+that no bank's record takes two cycles later, and its wait count returns to 0
+at the edge at which it is taken. The lead bank is bank 0 after a core reset.
+With four pipelines and all four banks requesting, a result that became ready
+in cycle t is taken in cycle t + 6, after refusals in cycles t + 4 to t + 6, so
+it is taken at most seven cycles after it is ready however many banks request.
+While all four banks request every cycle the refusals pass from each bank to
+the one before it in the order (bank 2, then 1, 0, 3 when bank 3 leads), so
+each bank is refused once in every four refusals.
 
 1.3 Flow control
 ----------------
