@@ -745,8 +745,10 @@ alone, and atc and atc-eco1 keep the walker of section 1.5.
 1. A walk whose fill has been taken by the bank, with no entry parked on it
    and a linger count above 0, moves to the lowest free linger register: its
    key and descriptor are copied, the register counts down the rest of the
-   walk's 16 cycles, and the walk's id is freed at the same edge. One walk
-   moves in a cycle, the lowest-numbered one.
+   walk's 16 linger cycles, and the walk's id is freed at the same edge. The
+   linger count runs from the edge at which the bank took the fill, as in the
+   released walker, which restarts it there. One walk moves in a cycle, the
+   lowest-numbered one.
 2. A walk does not move in a cycle in which the miss in the intake register
    parks on it. The miss parks on the walk, goes to the pool with the walk's
    result, and the walk moves once no entry is parked on it.
@@ -765,8 +767,9 @@ alone, and atc and atc-eco1 keep the walker of section 1.5.
    since no miss parks on it.
 7. A shootdown of context C marks every linger register of C from the
    command to completion, and one loaded in the shootdown's last cycle one
-   cycle later, as for walks. A marked register takes no new entry and is
-   freed as soon as no entry is parked on it. A lookup of C accepted after
+   cycle later, as for walks. A marked register keeps its mark until it is
+   freed, takes no new entry and is freed as soon as no entry is parked on
+   it. A walk of C does not move while the shootdown marks it. A lookup of C accepted after
    the command therefore never gets the descriptor of a register, and one
    parked before the command gets it, which the shootdown rule allows.
 8. A core reset clears every linger register with the walks.
@@ -791,9 +794,44 @@ and each register is held about 17 cycles, about 1.2 registers busy on
 average. With all four busy a walk only lingers as before, so the rule costs
 nothing in that case.
 
-The ports' credit loop is the next limit: in the model with an early release
-18.7 to 18.9 of the 20 credits are held, and a port is out of credit in 6 to
-9% of cycles.
+The testbench's workload run on the derivative's RTL, in the team's simulator
+with the walker monitor bound in (``make atc4p-seeds``), gives the figures
+listed below for the testbench's own seeds 1 to 8. Walks busy counts the
+memory-read ids held, linger registers busy the registers in use, credits
+held the lookups of a port accepted and not yet answered (a lookup whose
+response is offered counts as answered), and out of credit the share of
+cycles in which a port holds all 20. Each is a mean over the run's window of
+8,000 cycles, with the most seen in one cycle after the slash.
+
+====  ===============  ========  ==========  =====================  ============  =============
+Seed  Lookups a cycle  Hit rate  Walks busy  Linger registers busy  Credits held  Out of credit
+====  ===============  ========  ==========  =====================  ============  =============
+1     3.270            0.9805    7.18 / 8    0.95 / 3               17.12         1.30%
+2     3.233            0.9806    7.02 / 8    0.93 / 4               17.10         1.56%
+3     3.285            0.9802    7.44 / 8    0.99 / 4               17.24         1.40%
+4     3.162            0.9791    7.45 / 8    0.99 / 4               17.13         2.02%
+5     3.272            0.9801    7.28 / 8    0.96 / 4               17.20         1.49%
+6     3.284            0.9801    7.37 / 8    0.98 / 4               17.27         1.44%
+7     3.115            0.9794    7.33 / 8    0.98 / 3               17.11         2.01%
+8     3.265            0.9808    7.22 / 8    0.96 / 4               17.21         1.72%
+====  ===============  ========  ==========  =====================  ============  =============
+
+Every seed reaches 3.0, the lowest with 3.8% to spare. The same eight seeds
+with the walker of section 1 gave 2.875 to 3.270, seed 7 below 3.0, with 7.62
+to 7.94 walks busy. In Verilator the testbench draws other streams for the
+same seeds and gives 3.065 to 3.292 (3.065 at seed 1, the sign-off bench's
+default).
+
+The performance model with the linger registers gives 3.102 to 3.343 over
+seeds 1 to 50 (mean 3.270) and a mean of 3.257 over seeds 1 to 8, against
+3.236 for the RTL's eight seeds above, 0.6% apart (ATC lookup-path
+performance model, section 5.5). Its walks held, 6.96 to 7.52 over seeds 1 to
+8, match the RTL's walks busy. The model counts about 1.6 credits more a
+port, because it holds a credit from the ingress until two cycles after the
+response leaves the slot, which at 0.8 lookups a cycle a port adds 1.6; its
+out-of-credit share counts cycles in which the ingress had room and no credit
+was left, so the two shares differ by definition too. The credit loop is the
+next limit after the walker.
 
 9.6 Outline
 -----------
@@ -890,9 +928,22 @@ bench_hit_latency_spread_cycles    0
 bench_passthrough_latency_cycles   exactly 2
 =================================  ===========
 
-The workload run on the derivative's RTL (seed 1) gives 3.133 lookups a cycle
-in Verilator (``make atc4p-bench``) and 3.170 in the team's simulator (``make
-atc4p-bench-sim``), with a hit latency of 15 cycles and a spread of 0. Every run
-passes in both. The walker is busy for 7.6 to 7.9 of its 8 walks in these runs,
-so the margin over 3.0 is thin, as section 9.5 explains. The project's checks run on the derivative's layout by
-``make atc4p-checks``, and ``make signoff-atc4p`` runs them with the sign-off.
+The derivative's testbench adds one run, ``race``, by
+``derivative/atc4p_tb.patch`` on its copy (from ``tb/atc4p_race.svh``), so
+its bench holds twelve runs. Its six cases drive from the ports the racing
+cases of section 9.5, which the workload run cannot see because its missed
+keys never repeat: misses of one key racing its fill on an idle walker (the
+descriptor read once and no lookup waiting for a second walk), a saturated
+walker with a late miss and hits turned into misses at F2 (the key read twice,
+one copy in its set), shootdowns of a context with a walk of it in a linger
+register, a parity miss during a second fill of the key, core resets with
+walks lingering and lookups and CSR reads in the first cycle after them, and
+the pool's walker bound and refusal order of section 1.2. The walker's
+assertions of section 9.4 run in every run.
+
+The workload run on the derivative's RTL gives 3.065 lookups a cycle at the
+sign-off bench's default seed in Verilator (``make atc4p-bench``) and 3.115 to
+3.285 over seeds 1 to 8 in the team's simulator (section 9.5), with a hit
+latency of 15 cycles and a spread of 0. Every run passes in both simulators.
+The project's checks run on the derivative's layout by ``make
+atc4p-checks``, and ``make signoff-atc4p`` runs them with the sign-off.

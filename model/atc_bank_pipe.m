@@ -13,6 +13,12 @@ const
   MISS_DEPTH    : 2;
   NUM_ENTRIES   : 1;
   NUM_LOOKUPS   : 5;
+  NUM_LINGERS   : 1;
+
+  -- Linger count, loaded when a walk ends and again when the bank takes its
+  -- fill. The design counts 16 cycles. Two still outlast the fill's write at
+  -- F2 and keep the run within its time limit.
+  LINGER : 2;
 
   -- key 0 is the only key of context 0, the context that is shot down
   SD_KEY : 0;
@@ -26,12 +32,22 @@ const
   DR6_FORCED_MISS : true;
   DR6_SWEEP_ORDER : true;
 
+  -- walker of the derivative atc4p, with linger registers
+  ATC4P_WALKER : false;
+
+  -- rules of the linger registers, each set false in one run of atc4p
+  D4_MOVE_PARK_EDGE : true;
+  D4_FREE_PARK_EDGE : true;
+  D4_HOLD_TO_WRITE  : true;
+
 type
   key_t     : 0..NUM_KEYS-1;
   tag_t     : 0..NUM_KEYS;
   way_t     : 0..NUM_WAYS-1;
   version_t : 0..1;
   entry_t   : 0..NUM_ENTRIES-1;
+  linger_t  : 0..NUM_LINGERS-1;
+  linger_count_t : 0..LINGER;
   compare_t : 0..COMPARE_DEPTH-1;
   miss_t    : 0..MISS_DEPTH-1;
   count_t   : 0..NUM_LOOKUPS;
@@ -106,11 +122,13 @@ type
   -- Walker and shootdown
   -- ------------------------------------------------------------------------
 
-  entry_state_t : enum { E_FREE, E_WAITING, E_PARKED };
+  -- E_PARKED waits on the walk, E_LINGER on a linger register
+  entry_state_t : enum { E_FREE, E_WAITING, E_PARKED, E_LINGER };
 
   entry_rec_t : record
     state  : entry_state_t;
     lookup : lookup_t;
+    linger : linger_t;
   end;
 
   walk_state_t : enum { W_FREE, W_BUSY, W_DONE };
@@ -121,6 +139,15 @@ type
     no_fill  : boolean;
     version  : version_t;
     fill_due : boolean;
+    linger   : linger_count_t;
+  end;
+
+  -- marked: its context was shot down, so it takes no new entry
+  linger_rec_t : record
+    busy   : boolean;
+    desc   : desc_t;
+    count  : linger_count_t;
+    marked : boolean;
   end;
 
   phase_t : enum { P_BEFORE, P_ACTIVE, P_DONE };
@@ -143,6 +170,7 @@ var
 
   entries       : array [entry_t] of entry_rec_t;
   walk          : walk_t;
+  lingers       : array [linger_t] of linger_rec_t;
 
   table_version : version_t;
   phase         : phase_t;
@@ -364,10 +392,21 @@ begin
   if walk.state = W_FREE then
     undefine walk;
     walk.state := W_FREE;
+  elsif walk.state = W_BUSY then
+    undefine walk.linger;
   endif;
+  for l : linger_t do
+    if !lingers[l].busy then
+      undefine lingers[l];
+      lingers[l].busy := false;
+    endif;
+  endfor;
   for e : entry_t do
     if entries[e].state = E_FREE then
       undefine entries[e].lookup;
+    endif;
+    if entries[e].state != E_LINGER then
+      undefine entries[e].linger;
     endif;
   endfor;
   for w : way_t do
@@ -412,6 +451,10 @@ begin
   endfor;
   undefine walk;
   walk.state := W_FREE;
+  for l : linger_t do
+    undefine lingers[l];
+    lingers[l].busy := false;
+  endfor;
   table_version := 0;
   phase := P_BEFORE;
   sd_active := false;
@@ -456,7 +499,46 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
     popped       : lookup_t;
     head         : compare_entry_t;
     delivered    : boolean;
+
+    -- walker state at the start of the cycle
+    walk_taken   : boolean;
+    walk_count   : linger_count_t;
+    fill_pending : boolean;
+    pending_key  : key_t;
+    free_linger  : boolean;
+    move_to      : linger_t;
+
+    -- walker decisions
+    walk_held    : boolean;
+    linger_held  : array [linger_t] of boolean;
+    park_walk    : boolean;
+    park_linger  : boolean;
+    park_to      : linger_t;
+    walk_release : boolean;
+    walk_move    : boolean;
+    release      : array [linger_t] of boolean;
   begin
+    walk_taken := walk.state = W_DONE & !walk.fill_due;
+    if walk_taken & ATC4P_WALKER then
+      walk_count := walk.linger;
+    else
+      undefine walk_count;
+    endif;
+    fill_pending := fill.state != F_IDLE;
+    if fill_pending then
+      pending_key := fill.desc.key;
+    else
+      undefine pending_key;
+    endif;
+    free_linger := false;
+    undefine move_to;
+    for l : linger_t do
+      if !free_linger & !lingers[l].busy then
+        free_linger := true;
+        move_to := l;
+      endif;
+    endfor;
+
     fill_start := fill_starts();
     fill_write := fill.state = F_WRITE;
     sweep_read := sweep_reads(sweep_first);
@@ -651,7 +733,7 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
       endif;
     endif;
 
-    -- walker: one parked lookup answered, one miss taken, one walk started
+    -- walker: one parked lookup answered
     delivered := false;
     for e : entry_t do
       if !delivered & entries[e].state = E_PARKED & walk.state = W_DONE then
@@ -659,13 +741,93 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
         entries[e].state := E_FREE;
         delivered := true;
       endif;
+      if !delivered & entries[e].state = E_LINGER then
+        check_result(entries[e].lookup, lingers[entries[e].linger].desc);
+        entries[e].state := E_FREE;
+        delivered := true;
+      endif;
     endfor;
+    walk_held := exists e : entry_t do entries[e].state = E_PARKED endexists;
+    for l : linger_t do
+      linger_held[l] := exists e : entry_t do
+        entries[e].state = E_LINGER & entries[e].linger = l
+      endexists;
+    endfor;
+
+    -- one miss taken, a walk of the key before a linger register
+    park_walk := false;
+    park_linger := false;
+    undefine park_to;
+    if pop then
+      if walk.state != W_FREE & walk.key = popped.key & !walk.no_fill then
+        park_walk := true;
+      elsif ATC4P_WALKER then
+        for l : linger_t do
+          if !park_linger & lingers[l].busy & !lingers[l].marked
+             & lingers[l].desc.key = popped.key then
+            park_linger := true;
+            park_to := l;
+          endif;
+        endfor;
+      endif;
+    endif;
+
+    -- walk and linger registers let go
+    walk_move := false;
+    for l : linger_t do
+      release[l] := false;
+    endfor;
+    if ATC4P_WALKER then
+      walk_release := walk_taken & walk_count = 0 & !walk_held & !park_walk;
+      walk_move := walk_taken & !walk_release & free_linger
+                   & !walk.no_fill
+                   & !walk_held & !(D4_MOVE_PARK_EDGE & park_walk);
+      for l : linger_t do
+        release[l] := lingers[l].busy & !linger_held[l]
+                      & !(D4_FREE_PARK_EDGE & park_linger & park_to = l)
+                      & (lingers[l].marked | lingers[l].count = 0);
+      endfor;
+    else
+      walk_release := walk.state = W_DONE & !walk.fill_due & !walk_held & !park_walk;
+    endif;
+
+    -- linger counts
+    for l : linger_t do
+      if lingers[l].busy & lingers[l].count > 0 then
+        lingers[l].count := lingers[l].count - 1;
+      endif;
+      if release[l] then
+        lingers[l].busy := false;
+      endif;
+    endfor;
+    if ATC4P_WALKER & walk.state = W_DONE then
+      if fill_start & D4_HOLD_TO_WRITE then
+        walk.linger := LINGER;
+      elsif walk.linger > 0 then
+        walk.linger := walk.linger - 1;
+      endif;
+    endif;
+
+    if walk_move then
+      lingers[move_to].busy := true;
+      lingers[move_to].desc := walk_desc();
+      lingers[move_to].count := walk.linger;
+      lingers[move_to].marked := sd_active & is_sd_key(walk.key);
+    endif;
+    if walk_release | walk_move then
+      undefine walk;
+      walk.state := W_FREE;
+    endif;
+
     if pop then
       for e : entry_t do
         if pop & entries[e].state = E_FREE then
           entries[e].lookup := popped;
-          if walk.state != W_FREE & walk.key = popped.key & !walk.no_fill then
+          if park_walk then
             entries[e].state := E_PARKED;
+          elsif park_linger then
+            entries[e].state := E_LINGER;
+            entries[e].linger := park_to;
           else
             entries[e].state := E_WAITING;
           endif;
@@ -673,11 +835,8 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
         endif;
       endfor;
     endif;
-    if walk.state = W_DONE & !walk.fill_due
-       & !exists e : entry_t do entries[e].state = E_PARKED endexists then
-      undefine walk;
-      walk.state := W_FREE;
-    endif;
+
+    -- one walk started
     if walk.state = W_FREE then
       for e : entry_t do
         if walk.state = W_FREE & entries[e].state = E_WAITING then
@@ -686,6 +845,9 @@ ruleset arrive : 0..NUM_KEYS; grant : boolean; parity : boolean; sweep_first : b
           walk.no_fill := sd_active & is_sd_key(walk.key);
           walk.fill_due := false;
           entries[e].state := E_PARKED;
+          if ATC4P_WALKER & !walk.no_fill & fill_pending & pending_key = walk.key then
+            error "key walked again before its own fill is written";
+          endif;
         endif;
       endfor;
     endif;
@@ -709,6 +871,9 @@ begin
     walk.version := 0;
   endif;
   walk.fill_due := !walk.no_fill;
+  if ATC4P_WALKER then
+    walk.linger := LINGER;
+  endif;
 end;
 
 -- Software changes the tables of the context before the command. Here the
@@ -727,6 +892,13 @@ begin
     walk.no_fill := true;
     walk.fill_due := false;
   endif;
+
+  -- the mark stays until the register is freed
+  for l : linger_t do
+    if lingers[l].busy & is_sd_key(lingers[l].desc.key) then
+      lingers[l].marked := true;
+    endif;
+  endfor;
 end;
 
 rule "shootdown complete"
@@ -749,7 +921,26 @@ invariant "no stale translation cached after the shootdown completes"
        (ways[w].valid & ways[w].tag = SD_KEY & ways[w].desc.key = SD_KEY)
          -> ways[w].desc.version = 1
      endforall)
-    & (fill.state != F_IDLE & fill.desc.key = SD_KEY -> fill.desc.version = 1);
+    & (fill.state != F_IDLE & fill.desc.key = SD_KEY -> fill.desc.version = 1)
+    & (forall l : linger_t do
+         (lingers[l].busy & is_sd_key(lingers[l].desc.key) & !lingers[l].marked)
+           -> lingers[l].desc.version = 1
+       endforall);
+
+invariant "no walk freed with lookups parked on it"
+  forall e : entry_t do
+    entries[e].state = E_PARKED -> walk.state != W_FREE
+  endforall;
+
+invariant "no linger register freed with lookups parked on it"
+  forall e : entry_t do
+    entries[e].state = E_LINGER -> lingers[entries[e].linger].busy
+  endforall;
+
+invariant "no key cached twice in a set"
+  forall v : way_t do forall w : way_t do
+    (v != w & ways[v].valid & ways[w].valid) -> ways[v].tag != ways[w].tag
+  endforall endforall;
 
 -- Deadlock: the ports may stop at any point, and from then on the clock
 -- must bring every lookup home. A state whose every step leads back to

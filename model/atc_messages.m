@@ -13,6 +13,7 @@ const
   NUM_WAYS    : 2;
   NUM_WALKS   : 2;
   NUM_ENTRIES : 1;
+  NUM_LINGERS : 1;
 
   -- key 0 is the only key of context 0, the context that is shot down
   SD_KEY : 0;
@@ -29,11 +30,21 @@ const
   DR6_ROOT_CLEAR  : true;
   DR6_SWEEP_ORDER : true;
 
+  -- walker of the derivative atc4p, with linger registers
+  ATC4P_WALKER : false;
+
+  -- rules of the linger registers, each set false in one run of atc4p
+  D4_MOVE_AFTER_TAKE : true;
+  D4_HOLD_TO_WRITE   : true;
+  D4_NO_FILL_STAYS   : true;
+  D4_LINGER_MARK     : true;
+
 type
   port_t    : scalarset(NUM_PORTS);
   slot_t    : scalarset(NUM_SLOTS);
   walk_t    : scalarset(NUM_WALKS);
   entry_t   : scalarset(NUM_ENTRIES);
+  linger_t  : scalarset(NUM_LINGERS);
   key_t     : 0..NUM_KEYS-1;
   tag_t     : 0..NUM_KEYS;
   way_t     : 0..NUM_WAYS-1;
@@ -109,12 +120,14 @@ type
   -- Walker and memory
   -- ------------------------------------------------------------------------
 
-  entry_state_t : enum { E_FREE, E_WAITING, E_PARKED };
+  -- E_PARKED waits on a walk, E_LINGER on a linger register
+  entry_state_t : enum { E_FREE, E_WAITING, E_PARKED, E_LINGER };
 
   entry_rec_t : record
-    state : entry_state_t;
-    ref   : ref_t;
-    walk  : walk_t;
+    state  : entry_state_t;
+    ref    : ref_t;
+    walk   : walk_t;
+    linger : linger_t;
   end;
 
   walk_state_t : enum { W_FREE, W_CONTEXT, W_TREE, W_DONE };
@@ -126,6 +139,13 @@ type
     no_fill : boolean;
     version : version_t;
     fill    : walk_fill_t;
+  end;
+
+  -- marked: its context was shot down, so it takes no new entry
+  linger_rec_t : record
+    busy   : boolean;
+    desc   : desc_t;
+    marked : boolean;
   end;
 
   memory_state_t : enum { M_IDLE, M_RESPONSE };
@@ -152,6 +172,7 @@ var
   fill          : fill_t;
   entries       : array [entry_t] of entry_rec_t;
   walks         : array [walk_t] of walk_rec_t;
+  lingers       : array [linger_t] of linger_rec_t;
   memory        : array [walk_t] of memory_rec_t;
   root          : root_t;
   table_version : version_t;
@@ -222,6 +243,33 @@ procedure clear_entry(e : entry_t);
 begin
   undefine entries[e];
   entries[e].state := E_FREE;
+end;
+
+procedure clear_linger(l : linger_t);
+begin
+  undefine lingers[l];
+  lingers[l].busy := false;
+end;
+
+function walk_parked(w : walk_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state = E_PARKED & entries[e].walk = w
+  endexists;
+end;
+
+function linger_parked(l : linger_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state = E_LINGER & entries[e].linger = l
+  endexists;
+end;
+
+-- a fill of the key on its way to the bank or between F0 and F2
+function fill_pending(k : key_t) : boolean;
+begin
+  return (fill_msg.busy & fill_msg.desc.key = k)
+    | (fill.state = F_WRITE & fill.desc.key = k);
 end;
 
 -- result through the pool to the port, which frees the slot at its handshake
@@ -318,6 +366,9 @@ begin
     walks[w].state := W_FREE;
     undefine memory[w];
     memory[w].state := M_IDLE;
+  endfor;
+  for l : linger_t do
+    clear_linger(l);
   endfor;
   undefine root;
   root.valid := false;
@@ -417,6 +468,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- re-read of the tag word and way choice (F0, F1)
+-- The message carries the key. The bank takes the descriptor from the
+-- walk's own registers, so the walk must still hold them.
 rule "fill re-read"
   fill_msg.busy & (DR5_FILL_PATH | !compare.busy)
 ==>
@@ -424,10 +477,15 @@ begin
   if fill.state != F_IDLE then
     error "fill arrived while a fill is in progress";
   endif;
+  if walks[fill_msg.walk].state != W_FREE then
+    if walks[fill_msg.walk].key != fill_msg.desc.key then
+      error "fill takes the descriptor of a walk started since";
+    endif;
+    walks[fill_msg.walk].fill := FILL_NONE;
+  endif;
   fill.state := F_WRITE;
   fill.desc := fill_msg.desc;
   fill.way := choose_way(fill_msg.desc.key);
-  walks[fill_msg.walk].fill := FILL_NONE;
   clear_fill_msg();
 end;
 
@@ -491,6 +549,14 @@ ruleset e : entry_t do
         entries[e].walk := w;
       endif;
     endfor;
+    if entries[e].state = E_WAITING then
+      for l : linger_t do
+        if lingers[l].busy & !lingers[l].marked & lingers[l].desc.key = k then
+          entries[e].state := E_LINGER;
+          entries[e].linger := l;
+        endif;
+      endfor;
+    endif;
     slots[miss_queue.ref.port][miss_queue.ref.slot].state := S_WALKER;
     clear_miss_queue();
   end;
@@ -518,6 +584,9 @@ ruleset e : entry_t; w : walk_t do
     k := slots[entries[e].ref.port][entries[e].ref.slot].key;
     walks[w].key := k;
     walks[w].no_fill := sd_active & is_sd_key(k);
+    if ATC4P_WALKER & !walks[w].no_fill & fill_pending(k) then
+      error "key walked again before its own fill is written";
+    endif;
     walks[w].fill := FILL_NONE;
     walks[w].state := W_TREE;
     walks[w].version := 0;
@@ -592,14 +661,43 @@ ruleset w : walk_t do
   rule "walk freed"
     walks[w].state = W_DONE
     & walks[w].fill = FILL_NONE
-    & (!DR5_WALK_FREE
-       | !exists e : entry_t do
-            entries[e].state = E_PARKED & entries[e].walk = w
-          endexists)
+    & (!DR5_WALK_FREE | !walk_parked(w))
+    & !(ATC4P_WALKER & D4_HOLD_TO_WRITE & fill_pending(walks[w].key))
   ==>
   begin
     undefine walks[w];
     walks[w].state := W_FREE;
+  end;
+end;
+
+-- The register copies the key and descriptor and the walk is freed in the
+-- same step. The count is not modelled, so a walk whose registers are all
+-- busy may instead be freed at any later step.
+ruleset w : walk_t; l : linger_t do
+  rule "walk moved to a linger register"
+    ATC4P_WALKER
+    & walks[w].state = W_DONE & !lingers[l].busy
+    & (!D4_MOVE_AFTER_TAKE | walks[w].fill = FILL_NONE)
+    & (!D4_NO_FILL_STAYS | !walks[w].no_fill)
+    & !walk_parked(w)
+  ==>
+  begin
+    lingers[l].busy := true;
+    lingers[l].desc.key := walks[w].key;
+    lingers[l].desc.version := walks[w].version;
+    lingers[l].marked := D4_LINGER_MARK & sd_active & is_sd_key(walks[w].key);
+    undefine walks[w];
+    walks[w].state := W_FREE;
+  end;
+end;
+
+ruleset l : linger_t do
+  rule "linger register freed"
+    lingers[l].busy & !linger_parked(l)
+    & !(D4_HOLD_TO_WRITE & fill_pending(lingers[l].desc.key))
+  ==>
+  begin
+    clear_linger(l);
   end;
 end;
 
@@ -613,6 +711,14 @@ ruleset e : entry_t do
     d.key := walks[entries[e].walk].key;
     d.version := walks[entries[e].walk].version;
     deliver(entries[e].ref, d);
+    clear_entry(e);
+  end;
+
+  rule "lookup answered from a linger register"
+    entries[e].state = E_LINGER
+  ==>
+  begin
+    deliver(entries[e].ref, lingers[entries[e].linger].desc);
     clear_entry(e);
   end;
 end;
@@ -650,6 +756,15 @@ begin
       clear_fill_msg();
     endif;
   endif;
+
+  -- the mark stays until the register is freed
+  if D4_LINGER_MARK then
+    for l : linger_t do
+      if lingers[l].busy & is_sd_key(lingers[l].desc.key) then
+        lingers[l].marked := true;
+      endif;
+    endfor;
+  endif;
 end;
 
 rule "bank sweep"
@@ -686,6 +801,16 @@ invariant "no walk freed with lookups parked on it"
     entries[e].state = E_PARKED -> walks[entries[e].walk].state != W_FREE
   endforall;
 
+invariant "no linger register freed with lookups parked on it"
+  forall e : entry_t do
+    entries[e].state = E_LINGER -> lingers[entries[e].linger].busy
+  endforall;
+
+invariant "no key cached twice in a set"
+  forall v : way_t do forall w : way_t do
+    (v != w & ways[v].valid & ways[w].valid) -> ways[v].tag != ways[w].tag
+  endforall endforall;
+
 invariant "no stale translation cached after the shootdown completes"
   phase = P_DONE ->
     (forall w : way_t do
@@ -699,6 +824,10 @@ invariant "no stale translation cached after the shootdown completes"
          (walks[w].state != W_FREE & is_sd_key(walks[w].key) & !walks[w].no_fill)
            -> (walks[w].state = W_CONTEXT & memory[w].version = 1
                | walks[w].state != W_CONTEXT & walks[w].version = 1)
+       endforall)
+    & (forall l : linger_t do
+         (lingers[l].busy & is_sd_key(lingers[l].desc.key) & !lingers[l].marked)
+           -> lingers[l].desc.version = 1
        endforall);
 
 -- Deadlock: the ports may stop at any point, and from then on every path
