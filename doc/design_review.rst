@@ -197,13 +197,17 @@ D4-3   The rate was set by the draw of one         Serious   The linger moves of
 D4-4   A release of the linger by load would make  Minor     The linger is kept at every load, in the    Race run of the derivative's testbench,
        a lookup of the same key that compared                linger registers, so no release by load is  case 1: an idle walker with racing misses
        before the fill walk again, with a second             needed                                      of one key, the descriptor read at most
-       table read and a second fill                                                                      twice
+       table read and a second fill                                                                      twice. Protocol models, switch
+                                                                                                         D4_HOLD_TO_WRITE (make model)
 D4-5   A walk freed before its own fill is         Minor     The linger registers keep the parking       Race run, case 2: a saturated walker with
        written makes every miss of the key and               function while the id is freed, a register  a racing miss and a hit turned into a
        every waiting hit turned into a miss at F2            counts from the cycle the bank takes the    miss at F2 of one key. Walker assertions
        walk again, so one busy key can hold                  fill to 13 cycles after it is written, and  a_parked_on_busy and the park-edge
-       several ids in turn                                   nothing parks at the edge that frees a      assertion in every run
-                                                             walk or register
+       several ids in turn                                   nothing parks at the edge that frees a      assertion in every run. Protocol models,
+                                                             walk or register                            switches D4_MOVE_AFTER_TAKE,
+                                                                                                         D4_MOVE_PARK_EDGE, D4_FREE_PARK_EDGE,
+                                                                                                         D4_NO_FILL_STAYS and D4_LINGER_MARK,
+                                                                                                         and their directed cases 1 to 6
 D4-6   The capacity figures were optimistic: 108   Minor     The figures of the ATC specification,       Performance model over 50 seeds with
        cycles is the active walk only, a walk is             section 9.5, count 112 cycles and give      walks and credits held (make perf)
        held 111 to 113 cycles until the bank                 the break-even at 2.38% misses, and the
