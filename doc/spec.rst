@@ -938,8 +938,14 @@ walker with a late miss and hits turned into misses at F2 (the key read twice,
 one copy in its set), shootdowns of a context with a walk of it in a linger
 register, a parity miss during a second fill of the key, core resets with
 walks lingering and lookups and CSR reads in the first cycle after them, and
-the pool's walker bound and refusal order of section 1.2. The walker's
-assertions of section 9.4 run in every run.
+the pool's walker bound and refusal order of section 1.2. It then drives the
+six counterexamples of the protocol models for the derivative's walker
+(``tb/atc4p_model_cases.svh``, directed cases from the derivative's models).
+Four of them fail when their rule is removed from the RTL. The other two, a
+walk moved before its fill is taken and a linger register left unmarked by a
+shootdown, cannot fail from the ports, because the drain keeps a walk until
+the bank takes its fill and no lookup of a context parks while its shootdown
+runs. The walker's assertions of section 9.4 run in every run.
 
 The workload run on the derivative's RTL gives 3.065 lookups a cycle at the
 sign-off bench's default seed in Verilator (``make atc4p-bench``) and 3.115 to
