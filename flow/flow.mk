@@ -212,23 +212,29 @@ signoff-atc: $(FINAL_DIR)/atc.gds
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
-# Every level, one whole sign-off at a time: revision 1, the ECO of revision 2
-# on its routed layout, and the derivative atc4p on its own layout. A whole
-# sign-off reached 13 to 19 GB in its own process beside 3 to 5 GB of tools,
-# so two side by side would leave no margin in the machine's 48 GiB. Each
-# level's log and peak memory are written to $(BUILD)/signoff.
-SIGNOFF_LEVELS := atc:signoff-atc atc-eco1:signoff-eco1 atc4p:signoff-atc4p
+# Every level. The three layouts are built first, the ECO and the derivative
+# side by side. Then revision 1 and revision 2 are signed off side by side,
+# each of them at about 17 GB, and the derivative alone with more cores,
+# since its sign-off reached 26.4 GiB and two beside it would leave no
+# margin in the machine's 48 GiB. Each level's log and peak memory are written
+# to $(BUILD)/signoff.
+SIGNOFF_JOBS_ALONE ?= 8
 
 signoff: $(FINAL_DIR)/atc.gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	  for pair in $(SIGNOFF_LEVELS); do \
-	    level=$${pair%%:*}; target=$${pair#*:}; \
-	    bash tests/peak_memory.sh $(BUILD)/signoff/$$level.memory \
-	      $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  done; \
-	  for pair in $(SIGNOFF_LEVELS); do \
-	    level=$${pair%%:*}; \
+	  $(MAKE) --no-print-directory eco-gds > $(BUILD)/signoff/eco1-layout.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory atc4p-gds > $(BUILD)/signoff/atc4p-layout.log 2>&1 || status=1; \
+	  wait $$eco || status=1; \
+	  bash tests/peak_memory.sh $(BUILD)/signoff/atc.memory \
+	    $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1 & first=$$!; \
+	  bash tests/peak_memory.sh $(BUILD)/signoff/atc-eco1.memory \
+	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 || status=1; \
+	  wait $$first || status=1; \
+	  bash tests/peak_memory.sh $(BUILD)/signoff/atc4p.memory \
+	    $(MAKE) --no-print-directory signoff-atc4p SIGNOFF_JOBS=$(SIGNOFF_JOBS_ALONE) \
+	    > $(BUILD)/signoff/atc4p.log 2>&1 || status=1; \
+	  for level in atc atc-eco1 atc4p; do \
 	    echo "== $$level"; grep -E '^(PASS|FAIL|OPEN) |SIGNOFF |failed|^ci:|case ' $(BUILD)/signoff/$$level.log | tail -n 40; \
 	    tail -n 1 $(BUILD)/signoff/$$level.memory; \
 	  done; \
