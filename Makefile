@@ -27,8 +27,11 @@ all: bench
 # Verification
 # ----------------------------------------------------------------------------
 
+# BENCH_RUNS names some runs, all by default
+BENCH_RUNS ?=
+
 bench:
-	bash tests/run_bench.sh
+	bash tests/run_bench.sh $(BENCH_RUNS)
 
 # every run of the bench in the simulator as well
 bench-sim:

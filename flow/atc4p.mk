@@ -105,7 +105,7 @@ atc4p-pin-order-doc: atc4p-pin-order
 
 # Every run of the derivative's bench, from the copy.
 atc4p-bench: $(D4_DESIGN)
-	cd $(D4_SRC) && BUILD_DIR=$(abspath $(D4_DIR))/bench bash tests/run_bench.sh
+	cd $(D4_SRC) && BUILD_DIR=$(abspath $(D4_DIR))/bench bash tests/run_bench.sh $(BENCH_RUNS)
 
 atc4p-bench-sim: $(D4_DESIGN)
 	cd $(D4_SRC) && BUILD_DIR=$(abspath $(D4_DIR))/bench_sim THREADS=$(THREADS) bash tools/bench_sim.sh

@@ -112,7 +112,7 @@ eco-images: $(ECO_FINAL)/atc.def
 
 # Every run of the patched bench, the parity run included, from the copy.
 eco-bench: $(ECO_DESIGN)
-	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR))/bench bash tests/run_bench.sh
+	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR))/bench bash tests/run_bench.sh $(BENCH_RUNS)
 
 eco-bench-sim: $(ECO_DESIGN)
 	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(ECO_DIR))/bench_sim THREADS=$(THREADS) bash tools/bench_sim.sh

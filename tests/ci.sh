@@ -39,7 +39,7 @@ step() {
 # the end, so that the landing keeps to its time.
 derivative() {
   step atc4p-function bash -c "make atc4p-src && signoff run signoff/atc4p.toml --only lock,design,bench -D atc4p=$BUILD/atc4p --out $BUILD/signoff/ci-atc4p"
-  step atc4p-bench make atc4p-bench
+  step atc4p-bench make atc4p-bench BENCH_RUNS=parity
   step atc4p-bench-sim make atc4p-bench-sim
   step atc4p-early make atc4p-early
   echo "$passed $failed ${failed_steps[*]:-}" > "$LOGS/atc4p.count"
@@ -53,8 +53,10 @@ derivative_pid=$!
 
 step function signoff run signoff/atc.toml --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
 
-# every testbench run in both simulators, the parity run included
-step bench make bench
+# The bench group above runs every run of the sign-off's bench in Verilator,
+# so only the parity run, which reaches inside the design and is not among
+# them, runs in Verilator here. Every run goes through the simulator.
+step bench make bench BENCH_RUNS=parity
 step bench-sim make bench-sim
 
 # ----------------------------------------------------------------------------
@@ -62,7 +64,7 @@ step bench-sim make bench-sim
 # ----------------------------------------------------------------------------
 
 step eco-function bash -c "make eco-src && signoff run signoff/atc_eco1.toml --only lock,design,bench -D eco=$BUILD/eco1 --out $BUILD/signoff/ci-eco1"
-step eco-bench make eco-bench
+step eco-bench make eco-bench BENCH_RUNS=parity
 step eco-bench-sim make eco-bench-sim
 
 # ----------------------------------------------------------------------------
