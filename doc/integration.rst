@@ -178,12 +178,10 @@ Revision  Port                Endpoint                                    Hold a
 ========  ==================  ==========================================  ============
 1.0       mem_rsp_data[92]    Walker memory-response register             +4.97 ps
 1.1       mem_rsp_data[92]    Walker memory-response register             +4.77 ps
-atc4p     csr_wdata[10]       CSR write data register                     +4.0 ps
 ========  ==================  ==========================================  ============
 
-The derivative's row comes from its second whole sign-off run (layout of
-commit 48f655a, whose grid adds via stacks over the macros); its first full
-pass had +6.9 ps at csr_wdata[0]. The derivative is not released (section 11).
+The hold margins of the derivative ``atc4p`` are given for each port group in
+section 5 of the ATC4P integration notes.
 
 6 Scan
 ======
@@ -307,9 +305,9 @@ Release   Revision  Layout
                     ``atc-eco1``
 ========  ========  ===============================================================
 
-The derivative ``atc4p`` (specification, section 9) has the ports, pin order
-along each edge, clocks, resets and scan ports of revision 2, four
-distribution pipelines and 20 response credits a port, and an outline of its
-own (die 313.20 x 224.64 um, core 308.88 x 220.32 um). It is in work and has
-no release. Its pin order table, views and integration figures beyond its
-hold margin in section 5 follow at its release.
+The derivative ``atc4p`` (ATC design specification, section 9) has the ports,
+the pin order along each edge, the clocks, resets and scan ports of revision 2,
+four distribution pipelines, 20 response credits a port and an outline of its
+own. The figures of this document do not apply to it. Its outline and pin
+positions, feed points, clock latency, hold margins, views and pin order tables
+are given in the ATC4P integration notes. It has no release yet.
