@@ -180,7 +180,7 @@ D4-2   The plan let a path that cannot close take  Serious   No fallback to 16 c
 
 The first full pass of the derivative showed that its rate rested on the
 walker, and four more findings followed from the walker's figures. They are
-listed below. The fix of all four is the walker of the ATC specification,
+listed below. The fix of all four is the walker of the ATC design specification,
 section 9.5, with linger registers that take a filled walk's linger off its
 memory-read id.
 
@@ -208,9 +208,9 @@ D4-5   A walk freed before its own fill is         Minor     The linger register
                                                                                                          D4_MOVE_PARK_EDGE, D4_FREE_PARK_EDGE,
                                                                                                          D4_NO_FILL_STAYS and D4_LINGER_MARK,
                                                                                                          and their directed cases 1 to 6
-D4-6   The capacity figures were optimistic: 108   Minor     The figures of the ATC specification,       Performance model over 50 seeds with
-       cycles is the active walk only, a walk is             section 9.5, count 112 cycles and give      walks and credits held (make perf)
-       held 111 to 113 cycles until the bank                 the break-even at 2.38% misses, and the
-       takes the fill, and the credit loop is                model reports walks and credits held
-       next (18.7 to 18.9 of 20 credits held)
+D4-6   The capacity figures were optimistic: 108   Minor     The figures of the ATC design               Performance model over 50 seeds with
+       cycles is the active walk only, a walk is             specification, section 9.5, count 112       walks and credits held (make perf)
+       held 111 to 113 cycles until the bank                 cycles and give the break-even at 2.38%
+       takes the fill, and the credit loop is                misses, and the model reports walks and
+       next (18.7 to 18.9 of 20 credits held)                credits held
 =====  ==========================================  ========  ==========================================  ==========================================
