@@ -918,6 +918,86 @@
     endtask
 
     // ------------------------------------------------------------------------
+    // Case 7: ids freed by the linger registers
+    // ------------------------------------------------------------------------
+
+    // Eight walks of new keys hold every memory-read id with their level-2
+    // reads held, and eight misses of other new keys wait for a walk. The
+    // eight reads are answered on consecutive edges from A, so the fills are
+    // taken one after another. A walk that moves into a linger register
+    // frees its id at the take, and a waiting miss reads its level-1 entry a
+    // few cycles later. A walk that keeps its id holds it for 16 cycles
+    // counted from a take after A, so without a move no read is made before
+    // A + 17. The first read must come within 16 cycles of A.
+    static task race_linger_ids(input bit [11:0] ctx);
+      key_t      filling [8];
+      key_t      waiting [8];
+      int        reads_before [8];
+      int        read_gaps [$];
+      int        early;
+      longint    reads_start;
+      longint    answered_at;
+      longint    release_at;
+
+      void'(issue_key(0, random_key(ctx)));
+      wait_idle();
+
+      // eight walks held at their level-2 reads
+      for (int k = 0; k < 8; k++) begin
+        filling[k] = new_key(ctx, {7'(k * 5 + 11), 2'(k)}, random_desc());
+        reads_before[k] = desc_reads(filling[k]);
+        mem_hold[key_desc_word(filling[k])] = 0;
+        void'(issue_key(k % NUM_PORTS, filling[k]));
+      end
+      for (int k = 0; k < 8; k++) begin
+        race_wait_read(filling[k], reads_before[k]);
+      end
+
+      // eight misses waiting for a walk
+      for (int k = 0; k < 8; k++) begin
+        waiting[k] = new_key(ctx, {7'(k * 5 + 13), 2'(k + 1)}, random_desc());
+        void'(issue_key((k + 1) % NUM_PORTS, waiting[k]));
+      end
+      wait_cycles(30);
+
+      // answer the eight together and log the reads that follow
+      reads_start = mem_reads;
+      release_at  = cycle + 4;
+      for (int k = 0; k < 8; k++) begin
+        mem_hold[key_desc_word(filling[k])] = release_at;
+      end
+      answered_at = -1;
+      while (read_gaps.size() < 8 && cycle < release_at + 200) begin
+        @(tick);
+        if (answered_at < 0) begin
+          for (int k = 0; k < 8; k++) begin
+            if (mem_answered_edge.exists(key_desc_word(filling[k])) &&
+                (answered_at < 0 || mem_answered_edge[key_desc_word(filling[k])] < answered_at)) begin
+              answered_at = mem_answered_edge[key_desc_word(filling[k])];
+            end
+          end
+        end
+        // every id is held until the first answer
+        if (answered_at >= 0 && mem_reads > reads_start) begin
+          read_gaps.push_back(int'(cycle - answered_at));
+          reads_start = mem_reads;
+        end
+      end
+      wait_idle();
+
+      early = 0;
+      foreach (read_gaps[i]) begin
+        early += (read_gaps[i] <= 16);
+      end
+      if (read_gaps.size() == 0 || read_gaps[0] > 16) begin
+        fail($sformatf("linger registers: with eight level-2 reads answered from edge %0d and eight misses waiting, the first new walk read %0d cycles later, bound 16; no walk moved into a linger register (reads at:%s)",
+                       answered_at, read_gaps.size() == 0 ? -1 : read_gaps[0], race_list(read_gaps)));
+      end
+      $display("race: linger registers, eight misses waiting for ids, level-1 reads at%s cycles after the first of eight fills was answered, %0d within 16",
+               race_list(read_gaps), early);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Cases of the protocol models
     // ------------------------------------------------------------------------
 
@@ -953,5 +1033,6 @@
       race_reset(12'h6A1, 12);
       race_reset(12'h6A2, 18);
       race_pool(base, 12'h7B4);
+      race_linger_ids(12'h1A5);
       model_cases(base);
     endtask
