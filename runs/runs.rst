@@ -41,6 +41,10 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `atc4p_first`_ (5946f8f)       sign-off         +33.0      0.0        +6.9      0         0      20,346
 `atc4p_first`_ (macro stacks)  global route     +37.1      0.0        +10.0     0         --     --
 `atc4p_first`_ (8f8ce68)       sign-off         +49.4      0.0        +4.0      0         0      20,340
+`atc4p_walker`_ (f75290d)      RTL, bench       --         --         --        --        --     --
+`atc4p_closing`_ (placed)      placed           -322.5     -902.9     -6.4      0.100     --     --
+`atc4p_closing`_ (f75290d)     global route     +25.4      0.0        +10.1     0         --     --
+`atc4p_closing`_ (9eaa484)     sign-off         +42.8      0.0        +8.7      0         0      20,819
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -51,6 +55,8 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _release: release.rst
 .. _eco1: eco1.rst
 .. _atc4p_first: atc4p_first.rst
+.. _atc4p_walker: atc4p_walker.rst
+.. _atc4p_closing: atc4p_closing.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the
@@ -75,3 +81,10 @@ route with the router's 11 V7 markers and its slack on the global routes,
 its first whole sign-off, which failed on the drop on VSS alone, and the
 global routes and the whole sign-off (SIGNOFF PASS) of its layout with via
 stacks over the macros (commit 48f655a).
+
+The walker row stands for the derivative's walker margin, judged on the RTL
+and the performance model, with no layout of its own. The closing rows give
+the derivative with the linger registers: its placed design before repair
+(the worst path is bank 0's descriptor parity tree at 384 ps of slew, which
+repair sizes), its global routes, and its whole sign-off (SIGNOFF PASS, run
+from the tree of commit 9eaa484 on the layout of commit f75290d).
