@@ -132,8 +132,9 @@ both builds of the layout ("no relation between the registers was found"),
 with its suspects in the request crossbar's round-robin registers, which the
 change did not touch. Run again with the core and CSR resets held for 8
 cycles, it used up its search budget at 1,457 s without a relation. The
-placed netlist's proof (the check that CI runs for atc) ends the same way, so
-the cause lies at or before placement and not in routing. The proof
+placed netlist's proof (the check that CI runs for atc) and the synthesized
+netlist's proof end the same way, so the cause lies in synthesis or in the
+proof's reach and not in the layout. The proof
 of the layout of commit 48f655a (the walker of atc) had ended EQUIVALENT in
 17 minutes. The sign-off's own equivalence group passed on this layout (6 of
 6), which compares the netlists of the flow with each other. The miss stands
@@ -148,5 +149,9 @@ run signoff/atc4p.toml --only lock,design,bench,mutants``, 15 minutes at six
 cores), passed with 16 bench items, and mutants 102 and 104 are now caught
 (28 of 30 and 19 of 20 in control logic). Mutants 18, 111 and 22 survive. Mutant
 22 sits in the lowest-walk choice of the move; it keeps one walk id from
-moving, which leaves the function unchanged and costs rate only.
+moving, which leaves the function unchanged and costs rate only. The race
+run's case 7, added for it, fails when no walk moves at all, but a second run
+of the two groups with it (another 15 minutes) left mutant 22 surviving: a
+test must make the one walk whose bit the mutant holds the only one able to
+move, and which walk that is was not read from the mutated netlist.
 
