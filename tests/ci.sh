@@ -32,16 +32,20 @@ step() {
 
 
 # ----------------------------------------------------------------------------
-# Derivative atc4p, beside the rest
+# Derivative atc4p and revision 2, beside the rest
 # ----------------------------------------------------------------------------
 
-# Its steps run in a second shell while the steps below run, and report at
-# the end, so that the landing keeps to its time.
+# Its steps, and then those of revision 2 (lock, design and bench on the
+# patched copy, both simulators), run in a second shell while the steps below
+# run, and report at the end, so that the landing keeps to its time.
 derivative() {
   step atc4p-function bash -c "make atc4p-src && signoff run signoff/atc4p.toml --only lock,design,bench -D atc4p=$BUILD/atc4p --out $BUILD/signoff/ci-atc4p"
   step atc4p-bench make atc4p-bench BENCH_RUNS=parity
   step atc4p-bench-sim make atc4p-bench-sim
   step atc4p-early make atc4p-early
+  step eco-function bash -c "make eco-src && signoff run signoff/atc_eco1.toml --only lock,design,bench -D eco=$BUILD/eco1 --out $BUILD/signoff/ci-eco1"
+  step eco-bench make eco-bench BENCH_RUNS=parity
+  step eco-bench-sim make eco-bench-sim
   echo "$passed $failed ${failed_steps[*]:-}" > "$LOGS/atc4p.count"
 }
 derivative > "$LOGS/atc4p.out" 2>&1 &
@@ -60,14 +64,6 @@ step bench make bench BENCH_RUNS=parity
 step bench-sim make bench-sim
 
 # ----------------------------------------------------------------------------
-# Revision 2: lock, design and bench on the patched copy, both simulators
-# ----------------------------------------------------------------------------
-
-step eco-function bash -c "make eco-src && signoff run signoff/atc_eco1.toml --only lock,design,bench -D eco=$BUILD/eco1 --out $BUILD/signoff/ci-eco1"
-step eco-bench make eco-bench BENCH_RUNS=parity
-step eco-bench-sim make eco-bench-sim
-
-# ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
 # ----------------------------------------------------------------------------
 
@@ -81,7 +77,7 @@ step floorplan-cases make check-floorplan-cases
 step early make ci-early
 
 # ----------------------------------------------------------------------------
-# Derivative's results
+# Results of the derivative and revision 2
 # ----------------------------------------------------------------------------
 
 wait "$derivative_pid"
