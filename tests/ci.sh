@@ -32,12 +32,13 @@ step() {
 
 
 # ----------------------------------------------------------------------------
-# Derivative atc4p and revision 2, beside the rest
+# Derivative atc4p, revision 2 and the benches, beside the rest
 # ----------------------------------------------------------------------------
 
-# Its steps, and then those of revision 2 (lock, design and bench on the
-# patched copy, both simulators), run in a second shell while the steps below
-# run, and report at the end, so that the landing keeps to its time.
+# Its steps, then those of revision 2 (lock, design and bench on the patched
+# copy, both simulators) and the benches of atc, run in a second shell while
+# the steps below run, and report at the end, so that the landing keeps to
+# its time.
 derivative() {
   step atc4p-function bash -c "make atc4p-src && signoff run signoff/atc4p.toml --only lock,design,bench -D atc4p=$BUILD/atc4p --out $BUILD/signoff/ci-atc4p"
   step atc4p-bench make atc4p-bench BENCH_RUNS=parity
@@ -46,6 +47,12 @@ derivative() {
   step eco-function bash -c "make eco-src && signoff run signoff/atc_eco1.toml --only lock,design,bench -D eco=$BUILD/eco1 --out $BUILD/signoff/ci-eco1"
   step eco-bench make eco-bench BENCH_RUNS=parity
   step eco-bench-sim make eco-bench-sim
+
+  # The sign-off's bench group runs every run of its bench in Verilator, so
+  # only the parity run, which reaches inside the design and is not among
+  # them, runs in Verilator here. Every run goes through the simulator.
+  step bench make bench BENCH_RUNS=parity
+  step bench-sim make bench-sim
   echo "$passed $failed ${failed_steps[*]:-}" > "$LOGS/atc4p.count"
 }
 derivative > "$LOGS/atc4p.out" 2>&1 &
@@ -56,12 +63,6 @@ derivative_pid=$!
 # ----------------------------------------------------------------------------
 
 step function signoff run signoff/atc.toml --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function"
-
-# The bench group above runs every run of the sign-off's bench in Verilator,
-# so only the parity run, which reaches inside the design and is not among
-# them, runs in Verilator here. Every run goes through the simulator.
-step bench make bench BENCH_RUNS=parity
-step bench-sim make bench-sim
 
 # ----------------------------------------------------------------------------
 # Layout through placement, floorplan targets, equivalence
