@@ -4,6 +4,10 @@
 # ============================================================================
 #
 # tools/eqcheck_run.sh NETLIST WORK_DIR DESIGN_JSON THREADS [STAGES_DIR]
+#
+# EQUIV_GOLDEN_X (free or dont_care, default free) says what an x of the RTL
+# stands for: free holds the netlist to every value of it, dont_care lets the
+# netlist take any one value there. tools.mk sets it for each level.
 set -euo pipefail
 
 netlist=$1
@@ -11,6 +15,11 @@ work=$2
 design_json=$3
 threads=$4
 stages=${5:-}
+golden_x=${EQUIV_GOLDEN_X:-free}
+case "$golden_x" in
+  free|dont_care) ;;
+  *) echo "eqcheck_run.sh: EQUIV_GOLDEN_X is '$golden_x', not free or dont_care" >&2; exit 2 ;;
+esac
 
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
@@ -73,7 +82,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core', 'clk_csr']
 control_rule: off
