@@ -928,13 +928,16 @@
     // frees its id at the take, and a waiting miss reads its level-1 entry a
     // few cycles later. A walk that keeps its id holds it for 16 cycles
     // counted from a take after A, so without a move no read is made before
-    // A + 17. The first read must come within 16 cycles of A.
+    // A + 17. The first read must come within 16 cycles of A, and four
+    // reads, one for each linger register, before the first read's gap
+    // plus 16 cycles.
     static task race_linger_ids(input bit [11:0] ctx);
       key_t      filling [8];
       key_t      waiting [8];
       int        reads_before [8];
       int        read_gaps [$];
       int        early;
+      int        moved;
       longint    reads_start;
       longint    answered_at;
       longint    release_at;
@@ -993,8 +996,24 @@
         fail($sformatf("linger registers: with eight level-2 reads answered from edge %0d and eight misses waiting, the first new walk read %0d cycles later, bound 16; no walk moved into a linger register (reads at:%s)",
                        answered_at, read_gaps.size() == 0 ? -1 : read_gaps[0], race_list(read_gaps)));
       end
-      $display("race: linger registers, eight misses waiting for ids, level-1 reads at%s cycles after the first of eight fills was answered, %0d within 16",
-               race_list(read_gaps), early);
+      // The four linger registers are free when the fills are taken, so the
+      // first four walks taken move and free their ids at their takes, one
+      // after another. An id kept through the linger is free 16 cycles after
+      // its take at the earliest, and the read made on it comes no sooner
+      // after that than the first read came after the first take. Reads
+      // before the first gap plus 16 cycles are therefore made on moved ids
+      // alone, and there have to be four of them: a walk that is kept from
+      // moving while a register is free leaves fewer.
+      moved = 0;
+      foreach (read_gaps[i]) begin
+        moved += (read_gaps[i] < read_gaps[0] + 16);
+      end
+      if (read_gaps.size() > 0 && moved < 4) begin
+        fail($sformatf("linger registers: with four registers free and eight fills taken one after another, %0d reads came before %0d cycles after the first answer, where the four moved walks' ids give four; a walk was kept from moving (reads at:%s)",
+                       moved, read_gaps[0] + 16, race_list(read_gaps)));
+      end
+      $display("race: linger registers, eight misses waiting for ids, level-1 reads at%s cycles after the first of eight fills was answered, %0d within 16, %0d on moved ids",
+               race_list(read_gaps), early, moved);
     endtask
 
     // ------------------------------------------------------------------------
