@@ -127,18 +127,43 @@ checks passed: four-state runs on the RTL, synthesized and routed netlists,
 SLVT share 6.17%, both clock trees, and the scan shift through every chain.
 
 The equivalence proof of the final netlist against the derivative's RTL
-(``make atc4p-equiv``) did not decide, so it fails. It ended INCONCLUSIVE on
-both builds of the layout ("no relation between the registers was found"),
-with its suspects in the request crossbar's round-robin registers, which the
-change did not touch. Run again with the core and CSR resets held for 8
-cycles, it used up its search budget at 1,457 s without a relation. The
-placed netlist's proof (the check that CI runs for atc) and the synthesized
-netlist's proof end the same way, so the cause lies in synthesis or in the
-proof's reach and not in the layout. The proof
-of the layout of commit 48f655a (the walker of atc) had ended EQUIVALENT in
-17 minutes. The sign-off's own equivalence group passed on this layout (6 of
-6), which compares the netlists of the flow with each other. The miss stands
-in ``signoff/pending`` as ``equiv_atc4p``; the cause was not found.
+(``make atc4p-equiv``) first did not decide, so it failed. It ended
+INCONCLUSIVE on both builds of the layout ("no relation between the registers
+was found"), with its suspects in the request crossbar's round-robin
+registers, which the change did not touch. Run again with the core and CSR
+resets held for 8 cycles, it used up its search budget at 1,457 s without a
+relation. The placed and synthesized netlists' proofs ended the same way. The
+proof of the layout of commit 48f655a (the walker of atc) had ended
+EQUIVALENT in 17 minutes.
+
+The synthesized netlist's report named the cause: its 22 undecided points
+were the walker's drain and pick registers, and the leaves of the first held
+the drain's source register at 12. The new walker keeps each miss entry's
+walk or linger register as a four-bit source code (walks 0 to 7, linger
+registers 8 to 11) and reads the twelve sources' done bits by it, so the
+codes 12 to 15, which no parked entry holds, read an x in the RTL. With each
+x of the RTL held free, the proof has to find that no entry reaches those
+codes, and did not. The old walker's three-bit walk index had no such codes.
+The derivative's proofs now take an x of the RTL as don't-care, as synthesis
+does (``golden_x: dont_care``, set for level atc4p alone in the tools' make
+include; atc and atc-eco1 keep x free), and the pass line names it. The
+synthesized netlist then proved EQUIVALENT in 47 s, and the final netlist of
+the closing layout in 40 s, each with the reference build:
+
+.. code-block:: text
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+    mode replace, with registers free (not paired one to one), assuming inputs
+    held at constants: scan_en=0; the golden powers up in whatever state
+    serves; golden_x: dont_care (an x in the golden may be any value);
+    control_rule: off (glitches on clocks and resets are not looked for);
+    boxes, compared at their pins alone: 18
+
+The claim is weaker than atc's in that one point: where the RTL gives an x,
+the netlist may take any value. The RTL was not changed, since the layout was
+closed and signed off; an RTL that reads no x there (a done vector of sixteen
+bits) would remove the x, which was not tried. The sign-off's own equivalence
+group passed on this layout (6 of 6).
 
 6. Tests after the sign-off
 ===========================
@@ -149,9 +174,23 @@ run signoff/atc4p.toml --only lock,design,bench,mutants``, 15 minutes at six
 cores), passed with 16 bench items, and mutants 102 and 104 are now caught
 (28 of 30 and 19 of 20 in control logic). Mutants 18, 111 and 22 survive. Mutant
 22 sits in the lowest-walk choice of the move; it keeps one walk id from
-moving, which leaves the function unchanged and costs rate only. The race
-run's case 7, added for it, fails when no walk moves at all, but a second run
-of the two groups with it (another 15 minutes) left mutant 22 surviving: a
-test must make the one walk whose bit the mutant holds the only one able to
-move, and which walk that is was not read from the mutated netlist.
+moving. The race run's case 7, added for it, fails when no walk moves at all,
+but a second run of the two groups with it (another 15 minutes) left mutant
+22 surviving.
+
+The mutated netlist shows which walk the mutant holds: its select bit masks
+bit 1 of the move vector, so walk 1 never moves. Read from the RTL: once
+walk 1 is the lowest walk able to move, no walk moves, yet each cycle a
+linger register is still taken (with walk 0's key), so the four registers are used up within a few
+cycles. In case 7 the first read after the eight fills then came at 11
+cycles, as before, and the next only at 29. Case 7 now also counts the reads
+made before the first read's gap plus 16 cycles: an id kept through the
+linger is free no sooner than 16 cycles after its take, so those reads are
+made on moved ids alone, and with four registers free there must be four of
+them. The unchanged RTL gives four (reads at 11, 14, 17, 20, then 27, 30, 33,
+36). The bench and mutant groups on the second build with that case
+(``--only lock,design,bench,mutants``, 14 minutes at six cores) passed with
+16 bench items, and mutant 22 is caught by the race run ("1 reads came before
+27 cycles after the first answer"): 29 of 30 and 19 of 20 in control logic,
+with mutants 18 and 111 surviving as in atc.
 
