@@ -490,5 +490,7 @@ project's own checks on the same layout, the four-state runs, the SLVT share,
 both clock trees and the scan shift through all 16 chains passed, and the
 floorplan and scan check passes since it follows the clock inverters that
 repair can put on a scan net. The project's equivalence check of the final
-netlist against the derivative's RTL ended inconclusive, with no relation
-found between the registers. The derivative has no release yet.
+netlist against the derivative's RTL proves it EQUIVALENT with an x of the RTL
+taken as don't-care: the walker's source codes 12 to 15, which no parked
+entry holds, read x, and with x held free the proof ended inconclusive. The
+derivative has no release yet.
