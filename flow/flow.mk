@@ -209,6 +209,7 @@ signoff-atc: $(FINAL_DIR)/atc.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory check-final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
