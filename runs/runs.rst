@@ -45,6 +45,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `atc4p_closing`_ (placed)      placed           -322.5     -902.9     -6.4      0.100     --     --
 `atc4p_closing`_ (f75290d)     global route     +25.4      0.0        +10.1     0         --     --
 `atc4p_closing`_ (9eaa484)     sign-off         +42.8      0.0        +8.7      0         0      20,819
+`release_1_2`_ (88d1f41)       release 1.2      +42.8      0.0        +8.7      0         0      20,819
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -54,6 +55,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _power_grid: power_grid.rst
 .. _release: release.rst
 .. _eco1: eco1.rst
+.. _release_1_2: release_1_2.rst
 .. _atc4p_first: atc4p_first.rst
 .. _atc4p_walker: atc4p_walker.rst
 .. _atc4p_closing: atc4p_closing.rst
@@ -88,3 +90,7 @@ the derivative with the linger registers: its placed design before repair
 (the worst path is bank 0's descriptor parity tree at 384 ps of slew, which
 repair sizes), its global routes, and its whole sign-off (SIGNOFF PASS, run
 from the tree of commit 9eaa484 on the layout of commit f75290d).
+
+The release 1.2 row is the derivative's release run in one ``make signoff``
+of a fresh clone, which also signed off ``atc`` and ``atc-eco1`` with the
+release bars and the figures of release 1.1.
