@@ -310,4 +310,4 @@ the pin order along each edge, the clocks, resets and scan ports of revision 2,
 four distribution pipelines, 20 response credits a port and an outline of its
 own. The figures of this document do not apply to it. Its outline and pin
 positions, feed points, clock latency, hold margins, views and pin order tables
-are given in the ATC4P integration notes. It has no release yet.
+are given in the ATC4P integration notes. It is released as 1.2 (commit 88d1f41).

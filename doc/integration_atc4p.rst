@@ -493,4 +493,6 @@ repair can put on a scan net. The project's equivalence check of the final
 netlist against the derivative's RTL proves it EQUIVALENT with an x of the RTL
 taken as don't-care: the walker's source codes 12 to 15, which no parked
 entry holds, read x, and with x held free the proof ended inconclusive. The
-derivative has no release yet.
+derivative is released as 1.2: one ``make signoff`` with the release bars on
+a fresh clone of commit 88d1f41 rebuilt this layout byte for byte (DEF) and
+ended in SIGNOFF PASS at ``atc4p``, as at ``atc`` and ``atc-eco1``.
