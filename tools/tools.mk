@@ -39,7 +39,7 @@ pnr_all_matched = ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(1)
 # ----------------------------------------------------------------------------
 
 $(SYNTH_DIR)/atc.v: $(SYNTH_DIR)/inputs.sha
-	$(call timed,synth,$(SYNTH) tools/synth.tcl $(DESIGN_JSON) constraints/atc_func.sdc $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1)
+	$(call timed,synth,$(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1)
 	awk -f flow/unit_cells.awk $@ > $(SYNTH_DIR)/unit_cells.txt
 
 # ----------------------------------------------------------------------------
