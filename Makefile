@@ -6,6 +6,11 @@ SHELL := /bin/bash
 BUILD ?= build
 export BUILD
 
+# Constraints by mode: SDC_PREFIX followed by the mode's name. A level with
+# a clock of its own names its own prefix.
+SDC_PREFIX ?= constraints/atc_
+FUNC_SDC   := $(SDC_PREFIX)func.sdc
+
 .PHONY: all ci ci-early bench bench-sim clean
 
 all: bench
@@ -19,9 +24,11 @@ all: bench
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/atc4p.mk
+-include flow/atc1g25.mk
 -include model/model.mk
 -include perf/perf.mk
 -include tests/checks.mk
+-include tests/atc1g25.mk
 
 # ----------------------------------------------------------------------------
 # Verification

@@ -9,10 +9,10 @@ PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 RTL_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 VIEWER         := openroad -no_splash -exit
 FLOW_SETTINGS  ?=
-FLOW_COMMON    := flow/config.tcl flow/setup.tcl constraints/atc_func.sdc $(FLOW_SETTINGS)
+FLOW_COMMON    := flow/config.tcl flow/setup.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 export FLOW_SETTINGS
 
-.PHONY: synth floorplan global-place scan-chain detail-place place cts repair global-route detail-route fill final gds timing-report layout-image check-floorplan check-floorplan-cases flow-ci
+.PHONY: synth floorplan global-place scan-chain detail-place place cts repair global-route detail-route routed-eco fill final gds timing-report layout-image check-floorplan check-floorplan-cases flow-ci
 
 synth:         $(SYNTH_DIR)/atc.v
 floorplan:     $(PNR_DIR)/2_4_scan.odb
@@ -24,6 +24,7 @@ cts:           $(PNR_DIR)/4_1_cts.odb
 repair:        $(PNR_DIR)/4_2_repair.odb
 global-route:  $(PNR_DIR)/5_1_grt.odb
 detail-route:  $(PNR_DIR)/5_2_route.odb
+routed-eco:    $(PNR_DIR)/5_2_eco.odb
 fill:          $(PNR_DIR)/5_3_fill.odb
 final:         $(FINAL_DIR)/atc.def $(FINAL_DIR)/atc.v
 gds:           $(FINAL_DIR)/atc.gds
@@ -51,7 +52,7 @@ timed = @mkdir -p $(ATC_DIR) $(@D); start=$$(date +%s); $(2); status=$$?; \
   printf "%-16s %6d s  %s\n" $(1) $$(( $$(date +%s) - start )) "$$(date +%H:%M:%S)" >> $(TIMES_FILE); \
   if [ $$status -ne 0 ]; then echo "$(1) failed, see its log"; fi; exit $$status
 
-$(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/atc_func.sdc
+$(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -61,7 +62,7 @@ $(SYNTH_DIR)/inputs.sha: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints
 define stage
 $(PNR_DIR)/$(1).sha: $(3) flow/$(2).tcl $(FLOW_COMMON)
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
-	$$(call timed,$(1),STAGE_IN=$(4) STAGE_OUT=$(PNR_DIR)/$(1) NETLIST=$(SYNTH_DIR)/atc.v SDC=constraints/atc_func.sdc $$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 && $$(call pnr_all_matched,$(PNR_DIR)/$(1).log))
+	$$(call timed,$(1),STAGE_IN=$(4) STAGE_OUT=$(PNR_DIR)/$(1) NETLIST=$(SYNTH_DIR)/atc.v SDC=$(FUNC_SDC) $$(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 && $$(call pnr_all_matched,$(PNR_DIR)/$(1).log))
 endef
 
 $(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_DIR)/atc.v flow/macro_place.tcl flow/pin_place.tcl flow/passthrough_regions.tcl,))
@@ -69,13 +70,22 @@ $(eval $(call stage,2_2_tapcell,tapcell,$(PNR_DIR)/2_1_floorplan.odb,$(PNR_DIR)/
 $(eval $(call stage,2_3_pdn,pdn,$(PNR_DIR)/2_2_tapcell.odb,$(PNR_DIR)/2_2_tapcell.odb))
 $(eval $(call stage,2_4_scan,scan_swap,$(PNR_DIR)/2_3_pdn.odb,$(PNR_DIR)/2_3_pdn.odb))
 $(eval $(call stage,3_1_gplace,global_place,$(PNR_DIR)/2_4_scan.odb,$(PNR_DIR)/2_4_scan.odb))
-$(eval $(call stage,3_2_scan,scan_chain,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
+# A level with spare cells places them after global placement, ahead of
+# the chains, and names that stage in SCAN_FROM.
+SCAN_FROM ?= 3_1_gplace
+$(eval $(call stage,3_1_spare,spare_cells,$(PNR_DIR)/3_1_gplace.odb,$(PNR_DIR)/3_1_gplace.odb))
+$(eval $(call stage,3_2_scan,scan_chain,$(PNR_DIR)/$(SCAN_FROM).odb,$(PNR_DIR)/$(SCAN_FROM).odb))
 $(eval $(call stage,3_3_dplace,detail_place,$(PNR_DIR)/3_2_scan.odb,$(PNR_DIR)/3_2_scan.odb))
 $(eval $(call stage,4_1_cts,cts,$(PNR_DIR)/3_3_dplace.odb,$(PNR_DIR)/3_3_dplace.odb))
 $(eval $(call stage,4_2_repair,repair_timing,$(PNR_DIR)/4_1_cts.odb,$(PNR_DIR)/4_1_cts.odb))
 $(eval $(call stage,5_1_grt,global_route,$(PNR_DIR)/4_2_repair.odb,$(PNR_DIR)/4_2_repair.odb))
 $(eval $(call stage,5_2_route,detail_route,$(PNR_DIR)/5_1_grt.odb,$(PNR_DIR)/5_1_grt.odb))
-$(eval $(call stage,5_3_fill,fill,$(PNR_DIR)/5_2_route.odb,$(PNR_DIR)/5_2_route.odb))
+
+# The routed database may get a scripted repair of its last misses before
+# fill; a level that has one names it in FILL_FROM.
+FILL_FROM ?= 5_2_route
+$(eval $(call stage,5_2_eco,route_repair,$(PNR_DIR)/5_2_route.odb,$(PNR_DIR)/5_2_route.odb))
+$(eval $(call stage,5_3_fill,fill,$(PNR_DIR)/$(FILL_FROM).odb,$(PNR_DIR)/$(FILL_FROM).odb))
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -107,7 +117,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/3_3_dplace.odb
 
 timing-report: $(PNR_DIR)/3_3_dplace.odb
 	@mkdir -p $(REPORT_DIR)
-	$(call timed,timing_report,STAGE_IN=$< SDC=constraints/atc_func.sdc REPORT=$(REPORT_DIR)/timing_place.txt $(PNR) flow/report_timing.tcl > $(REPORT_DIR)/timing_place.log 2>&1)
+	$(call timed,timing_report,STAGE_IN=$< SDC=$(FUNC_SDC) REPORT=$(REPORT_DIR)/timing_place.txt $(PNR) flow/report_timing.tcl > $(REPORT_DIR)/timing_place.log 2>&1)
 
 # The viewer draws no cell under about a pixel, so the picture is drawn large
 # and then scaled down to a small palette image.

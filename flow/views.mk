@@ -51,10 +51,10 @@ $(VIEWS_DIR)/atc.v: $(VIEW_FROM)/atc.v
 SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_$(mode).sha)
 
 $(SDC_STAMPS): $(VIEWS_WORK)/sdc_%.sha: $(VIEWS_DIR)/atc.v $(VIEWS_DIR)/atc_SS.spef $(VIEWS_DIR)/atc_FF.spef \
-  constraints/atc_%.sdc flow/views_sdc.tcl flow/views_timer.tcl flow/config.tcl
+  $(SDC_PREFIX)%.sdc flow/views_sdc.tcl flow/views_timer.tcl flow/config.tcl
 
 $(VIEWS_DIR)/atc_%.sdc: $(VIEWS_WORK)/sdc_%.sha
-	$(call timed,views_sdc_$*,NETLIST=$(VIEWS_DIR)/atc.v VIEWS_DIR=$(VIEWS_DIR) SDC=constraints/atc_$*.sdc \
+	$(call timed,views_sdc_$*,NETLIST=$(VIEWS_DIR)/atc.v VIEWS_DIR=$(VIEWS_DIR) SDC=$(SDC_PREFIX)$*.sdc \
 	  VIEW_SDC=$@ MODEL_SDC=$(VIEWS_WORK)/atc_$*_model.sdc $(TIMER) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1)
 	sed -i '1i # $(commit_line)' $@ $(VIEWS_WORK)/atc_$*_model.sdc
 	@$(call sdc_self_contained,$@)
@@ -71,7 +71,7 @@ $(VIEWS_WORK)/atc_func_model.sdc: $(VIEWS_DIR)/atc_func.sdc
 $(VIEWS_WORK)/spef.sha: $(FINAL_DB) flow/views_spef.tcl $(FLOW_COMMON)
 
 $(VIEWS_WORK)/atc.spef: $(VIEWS_WORK)/spef.sha
-	$(call timed,views_spef,STAGE_IN=$(FINAL_DB) SDC=constraints/atc_func.sdc VIEW_SPEF=$@ \
+	$(call timed,views_spef,STAGE_IN=$(FINAL_DB) SDC=$(FUNC_SDC) VIEW_SPEF=$@ \
 	  $(PNR) flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1)
 
 $(VIEWS_DIR)/atc_%.spef: $(VIEWS_WORK)/atc.spef
@@ -100,7 +100,7 @@ $(VIEWS_DIR)/atc_%.lib: $(VIEWS_WORK)/lib_%.sha $(VIEWS_DIR)/atc_%.spef
 $(VIEWS_WORK)/lef.sha: $(FINAL_DB) flow/views_lef.tcl $(FLOW_COMMON)
 
 $(VIEWS_DIR)/atc.lef: $(VIEWS_WORK)/lef.sha
-	$(call timed,views_lef,STAGE_IN=$(FINAL_DB) SDC=constraints/atc_func.sdc VIEW_LEF=$@ \
+	$(call timed,views_lef,STAGE_IN=$(FINAL_DB) SDC=$(FUNC_SDC) VIEW_LEF=$@ \
 	  $(PNR) flow/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1)
 	sed -i '1i # $(commit_line)' $@
 

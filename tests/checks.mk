@@ -65,7 +65,7 @@ check-slvt-cases:
 # ----------------------------------------------------------------------------
 
 check-clock:
-	@tests/clock_tree.sh $(CHECK_DIR)/clock "$(CLOCK_DEF)"
+	@FUNC_SDC=$(FUNC_SDC) tests/clock_tree.sh $(CHECK_DIR)/clock "$(CLOCK_DEF)"
 
 # The tree is taken out of the clocked layout, or out of the placed one
 # while there is none.

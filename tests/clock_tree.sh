@@ -4,6 +4,7 @@
 # ============================================================================
 
 # usage: tests/clock_tree.sh OUTPUT_DIR DEF
+# Environment: FUNC_SDC, the functional constraints (constraints/atc_func.sdc)
 
 set -euo pipefail
 
@@ -13,7 +14,7 @@ mkdir -p "$output"
 start=$(date +%s)
 
 status=0
-DEF="$layout" SDC=constraints/atc_func.sdc REPORT="$output/clock_tree.txt" \
+DEF="$layout" SDC="${FUNC_SDC:-constraints/atc_func.sdc}" REPORT="$output/clock_tree.txt" \
   ${OPENROAD:-openroad -no_splash -exit} tests/clock_report.tcl > "$output/clock_tree.log" 2>&1 || status=$?
 sed -n '/^Clock tree of/,$p; /^FAIL clock: no database/p' "$output/clock_tree.log" | grep -v '^\[' || true
 echo "clock: $layout, $(( $(date +%s) - start )) s, log $output/clock_tree.log"
