@@ -214,3 +214,41 @@ D4-6   The capacity figures were optimistic: 108   Minor     The figures of the 
        takes the fill, and the credit loop is                misses, and the model reports walks and
        next (18.7 to 18.9 of 20 credits held)                credits held
 =====  ==========================================  ========  ==========================================  ==========================================
+
+Speed grade atc1g25
+===================
+
+The plan of the speed grade ``atc1g25``, the block of revision 2 at 1.25 GHz
+as a drop-in replacement for atc, was read against the requirements, atc's
+sign-off figures and the locked limits. The findings are listed below with
+the fix taken and the runs that cover each.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Case   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+D5-1   At 800 ps every path within clk_core and    Serious   Every path of atc's sign-off under 88.9 ps  The list of atc's sign-off paths under
+       between clk_core and clk_csr loses 88.9               plus the placement-to-sign-off drift is     the threshold, by unit (run record of the
+       ps. atc's worst path (+40.1 ps) goes to               listed by unit before the levers are        speed grade's paths), and the placed
+       -48.8 ps, and a path at +60 ps, which a               chosen                                      timing at SS before routing (run record
+       threshold of 50 ps left alone, to -28.9                                                           of the speed grade's layout)
+       ps
+D5-2   Port budgets scaled with the clock (320,    Serious   The budgets stay 355, 444 and 800 ps        Port budgets of the speed grade's
+       400 and 720 ps) give an engine input 455              (420, 331 and 775 ps inside), and the       sign-off timing (signoff run
+       ps inside, while the engine still takes               reset ports keep 444 and 800 ps             signoff/atc1g25.toml)
+       355 ps, so a path using 440 ps passes
+       sign-off and fails by 20 ps in the chip
+D5-3   Two sign-offs at 26 GB need 52 GB of the    Serious   Make starts a sign-off only while the       One ``make signoff`` of a fresh clone with
+       machine's 48, and one at a time four take             measured peaks beside it add up to about    the time and peak memory of each level
+       400 to 616 minutes                                    44 GB or less, never a layout beside
+                                                             atc4p's sign-off, records each level's
+                                                             time and peak, and is started at the
+                                                             beginning of a session
+D5-4   A dont_touch spare flop stops the tree      Minor     Spare gates are dont_touch, spare flops     The clock tree stage, the floorplan and
+       builder, and a spare flop with tied scan              are not, are clocked by the tree and are    scan check and the scan shift through
+       pins is in none of the 16 chains                      stitched into the chains                    every chain on the speed grade's layout
+D5-5   atc's core was sized for 50% at atc's       Minor     The outline is atc's for the drop-in, and   The floorplan check on the speed grade's
+       first placement, so a netlist with more               the floorplan check holds it and reports    placed layout
+       cell area starts above 50%, and the fixed             the starting utilization against 50% with
+       outline and a re-derived 50% cannot both              the reason
+       hold
+=====  ==========================================  ========  ==========================================  ==========================================

@@ -953,3 +953,122 @@ sign-off bench's default seed in Verilator (``make atc4p-bench``) and 3.115 to
 latency of 15 cycles and a spread of 0. Every run passes in both simulators.
 The project's checks run on the derivative's layout by ``make
 atc4p-checks``, and ``make signoff-atc4p`` runs them with the sign-off.
+
+10 Speed grade atc1g25
+======================
+
+10.1 Clocks and budgets
+-----------------------
+
+The speed grade ``atc1g25`` is the block of revision 2 (two distribution
+pipelines) for a core clock of 1.25 GHz. It is a drop-in replacement for
+``atc`` and ``atc-eco1``: it has the same function, ports, outline, pin
+places, pin order and supply feed points, so the chip's floorplan, bump map
+and the neighbours' pin order stay as they are. Its clocks and budgets are
+listed below beside atc's.
+
+==========================  ==========  ==========  =====================================
+Item                        atc         atc1g25     Room inside the block at atc1g25
+==========================  ==========  ==========  =====================================
+clk_core                    888.9 ps    800.0 ps
+clk_csr (clk_core / 2)      1,777.8 ps  1,600.0 ps
+Shift mode                  5.0 ns      5.0 ns
+Uncertainty, setup, hold    25, 8 ps    25, 8 ps
+Engine ports, in and out    355 ps      355 ps      420 ps
+Memory-read, pass-through   444 ps      444 ps      331 ps
+CSR port                    800 ps      800 ps      775 ps (clk_csr)
+Reset ports                 444, 800    444, 800    331 ps, 775 ps
+Hit latency                 15 cycles   15 cycles
+Pass-through latency        2 cycles    2 cycles
+==========================  ==========  ==========  =====================================
+
+The port budgets are not scaled with the clock, because a neighbour's flop,
+buffer and boundary wire do not get faster with it. Every port is registered
+at or near its pin, so the room inside is the period less the budget and the
+uncertainty. The uncertainty also stays, since jitter and skew do not shrink
+with the period.
+
+10.2 Sources
+------------
+
+The speed grade's sources are revision 2's with a patch of their own
+(``derivative/atc1g25.patch``), which make applies to a copy in the speed
+grade's build folder. The patch changes timing only. It sets the clocks of
+the design description to 800 ps and 1,600 ps and names the speed grade's
+constraints, and it leaves the RTL of revision 2 unchanged, because the
+layout met 800 ps without moving logic (section 10.4). No stage is added on
+the hit path or the pass-through bus, so the hit latency stays at 15 cycles
+for every port and bank and the pass-through latency at 2 cycles. ID and
+CONFIG read as in revision 2.
+
+The testbench is revision 2's, run on the copy. A lock-step run simulates
+revision 2's RTL beside the speed grade's on the stimulus of every testbench
+run and compares every output port in every cycle.
+
+10.3 Rate with 56-cycle table reads
+-----------------------------------
+
+Memory latency is fixed in time, so a table read of 50 cycles at 1.125 GHz
+takes 56 cycles at 1.25 GHz. The sign-off's workload keeps the 50 cycles of
+the interface specification. The sustained rate with 56-cycle reads must
+also reach 1.8 lookups a cycle, and it is measured by an added testbench run
+and by the performance model over 50 seeds. With two pipelines at 1.8
+lookups a cycle and 2% misses the walker must start 0.036 walks a cycle,
+while eight walks of about 147 cycles give 0.054, so the walker is not
+expected to limit the rate.
+
+10.4 Timing plan
+----------------
+
+At 800 ps every path within clk_core and between clk_core and clk_csr loses
+88.9 ps against atc, because the derates scale delays and not the period and
+the uncertainty stays. The plan therefore starts from the list of atc's
+sign-off paths with less than 88.9 ps of slack plus the drift from placement
+to sign-off measured on atc, grouped by unit, with a lever named for each
+group. The levers, in the order they are taken, are:
+
+1. Cell choice: synthesis for 800 ps and the repair after the clock trees
+   take faster sizes and SLVT cells, within the 32% share.
+2. Logic moved between the existing stages, where a group stays short after
+   cell choice.
+3. Duplicated high-fanout registers (walker context, pool grants).
+4. Placement of the pipelines and queues nearer the banks that feed them.
+
+The first lever closed every group. Synthesized for 800 ps, the placed
+layout with its clock trees built and repaired had a worst setup slack of
++11.0 ps at SS before routing, the global routes left no gcell edge short of
+tracks, and the routed layout met setup at SS and hold at FF in both modes
+with an SLVT share of 10.1%, so the patch moves no logic. The list and the
+placed and routed figures are kept in the run records.
+
+10.5 Floorplan, power, clocks and scan
+--------------------------------------
+
+The floorplan is atc's (section 3): the same outline, macro sites,
+pass-through band, pins and pin order, found by query as in atc. The
+outline was derived from 50% utilization at atc's first placement and is
+held as given, so the speed grade's starting utilization is reported against
+50% and not derived again. The floorplan check holds the core to atc's
+290.52 x 207.36 um.
+
+Power on the workload rises with the clock, from 138.4 mW at atc to about
+154 mW. The macro power for the drop is atc's estimate scaled by 1.25 /
+1.125 (4.445, 2.223 and 2.778 mW). The power grid takes via stacks over the
+macros on both rails, as the derivative atc4p does, with atc's feed points.
+The clock trees, clock gates, 16 scan chains and lockup latch keep atc's
+structure.
+
+10.6 Spare cells
+----------------
+
+The layout carries spare cells for later metal-only changes. A group is
+placed in the region of each unit of at least 300 cells, at the cell nearest
+the median place of the unit's cells, after global placement. A group holds
+two inverters, two NAND2, two NOR2, an AO22 (the library has no 2-input
+multiplexer), a scan flop and a tie cell that holds every spare input low.
+The spare gates and the tie cell are dont_touch. The spare flops are not,
+because a dont_touch flop stops the clock tree builder: each is clocked by
+the tree of its unit's clock, its scan enable is scan_en, and it is
+stitched into the 16 chains like every other flop, so full scan holds. The
+groups and their places are listed in the integration notes of the speed
+grade.
