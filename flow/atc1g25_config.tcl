@@ -7,6 +7,14 @@
 # speed grade drops into atc's place.
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The floorplan check reports the starting utilization against 50% with
+# this reason beside it.
+set outline_held_reason "since the outline is atc's, derived at atc's first placement, for the drop-in"
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

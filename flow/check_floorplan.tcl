@@ -81,6 +81,15 @@ set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
 verdict outline:utilization [expr {$utilization >= 0.45 && $utilization <= 0.60}] \
   [format "%.3f placed (cells %.0f um2, macros %.0f um2), 0.45 to 0.60 after repair" $utilization $cell_area $macro_area]
 
+# A level that takes atc's outline as given reports its starting utilization
+# against the 50% from which that outline was derived.
+if {[info exists outline_held_reason]} {
+  lassign $core_size held_width held_height
+  verdict outline:held [expr {abs($core_w - $held_width) < 0.001 && abs($core_h - $held_height) < 0.001}] \
+    [format "core %.2f x %.2f um, held at %.2f x %.2f um; starting utilization %.3f against 0.50, %s" \
+      $core_w $core_h $held_width $held_height $utilization $outline_held_reason]
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
