@@ -46,6 +46,12 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `atc4p_closing`_ (f75290d)     global route     +25.4      0.0        +10.1     0         --     --
 `atc4p_closing`_ (9eaa484)     sign-off         +42.8      0.0        +8.7      0         0      20,819
 `release_1_2`_ (88d1f41)       release 1.2      +42.8      0.0        +8.7      0         0      20,819
+`atc1g25_paths`_ (atc)         sign-off timing  +40.1      0.0        +5.0      --        --     --
+`atc1g25_lockstep`_ (9db9b0a)  RTL, bench       --         --         --        --        --     --
+`atc1g25_layout`_ (placed)     placed           -157.7     -1,525.9   0.0       --        --     --
+`atc1g25_layout`_ (repair)     repair           +11.0      0.0        -4.2      --        --     --
+`atc1g25_layout`_ (29aedc4)    global route     +27.5      0.0        +11.1     0         --     --
+`atc1g25_layout`_ (29aedc4)    sign-off         +36.4      0.0        +7.7      0         0      16,026
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -59,6 +65,9 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _atc4p_first: atc4p_first.rst
 .. _atc4p_walker: atc4p_walker.rst
 .. _atc4p_closing: atc4p_closing.rst
+.. _atc1g25_paths: atc1g25_paths.rst
+.. _atc1g25_lockstep: atc1g25_lockstep.rst
+.. _atc1g25_layout: atc1g25_layout.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the

@@ -35,6 +35,23 @@ atc-eco1,sustained_rate_ratio,1.07833
 atc-eco1,synth_cells,86233
 atc-eco1,timed_endpoints,109790
 atc-eco1,wire_length_um,1.03345e+06
+atc1g25,bench_dist_pipelines,2
+atc1g25,bench_hit_latency_cycles,15
+atc1g25,bench_hit_latency_spread_cycles,0
+atc1g25,bench_passthrough_latency_cycles,2
+atc1g25,bench_sustained_lookups_per_cycle,1.941
+atc1g25,cell_area_um2,16025.8
+atc1g25,core_area_um2,60242.2
+atc1g25,die_area_um2,62411.7
+atc1g25,excepted_endpoints,0
+atc1g25,exceptions,2
+atc1g25,hold_slack_ns,0.007682
+atc1g25,period_ns,0.8
+atc1g25,power_mw,153.483
+atc1g25,setup_slack_ns,0.036398
+atc1g25,synth_cells,85927
+atc1g25,timed_endpoints,109826
+atc1g25,wire_length_um,1.03124e+06
 atc4p,bench_dist_pipelines,4
 atc4p,bench_hit_latency_cycles,15
 atc4p,bench_hit_latency_spread_cycles,0

@@ -1,0 +1,144 @@
+=============================================
+ATC speed grade atc1g25: integration notes
+=============================================
+
+The speed grade ``atc1g25`` is the ATC of revision 2 (two distribution
+pipelines) implemented for a core clock of 1.25 GHz. It replaces ``atc`` and
+``atc-eco1`` in place: ports, outline, pin places, pin order, supply pins
+and feed points are those of the ATC, so the ATC's integration notes and
+pin order tables apply unchanged except where this note says otherwise. Its
+design is given in the ATC design specification, section 10. Figures below
+come from the whole sign-off run of the speed grade (``signoff run
+signoff/atc1g25.toml``, layout built from commit 29aedc4, run on
+2026-12-22), and the hand-off views from ``make atc1g25-views``.
+
+1 Differences from atc
+======================
+
+The differences seen by the chip are listed below.
+
+===============================  ==================  ==================
+Item                             atc                 atc1g25
+===============================  ==================  ==================
+clk_core, clk_csr                888.9, 1,777.8 ps   800.0, 1,600.0 ps
+Port budgets outside the block   355, 444, 800 ps    355, 444, 800 ps
+Power on the workload (TT)       138.4 mW            153.5 mW
+Static drop, VDD and VSS         2.89%, 2.64%        2.61%, 2.16%
+Cells at synthesis               86,111              85,927
+Spare cell groups                none                18 (162 cells)
+ID and CONFIG                    revision 2's        revision 2's
+===============================  ==================  ==================
+
+The power grid has via stacks over the macros on both rails, so its straps
+on M8 and M9 differ from atc's inside the outline. The supply pins and feed
+points are atc's.
+
+2 Clocks
+========
+
+The clocks are those of the ATC at the faster period: clk_csr is clk_core
+divided by two outside the block, and the skew bound of 30 ps between the
+two clock ports holds unchanged. The mean clock arrival at the port
+registers, counted from the clock pin, is listed below from the sign-off's
+clock check (functional mode). The chip clock tree must take it as the
+pins' insertion delay, and it must be balanced again against the ATC's
+figures.
+
+========  ========  ========  ========  ======================
+Clock     SS        TT        FF        Port skew at SS
+========  ========  ========  ========  ======================
+clk_core  236.8 ps  182.8 ps  154.6 ps  14.1 ps (2,031 regs)
+clk_csr   197.2 ps  152.1 ps  128.7 ps  1.8 ps (101 regs)
+========  ========  ========  ========  ======================
+
+3 Port timing
+=============
+
+The port budgets are the ATC's (355 ps at the engine ports, 444 ps at the
+memory-read, pass-through, scan and core reset ports, 800 ps at the CSR
+port and its reset), so the room inside the block shrinks by 88.9 ps and
+the neighbours keep their own budgets. The block's own hold margin at its
+inputs is listed below for each port group, as the worst hold slack at FF
+in functional mode from an input of the group, taken from the sign-off's
+timing at FF.
+
+===========  ==================  ========================================  ==========
+Ports        Worst port          Endpoint                                  Hold at FF
+===========  ==================  ========================================  ==========
+eng ports    eng3_req_gaddr[55]  Request port 3, queue entry 1             +14.01 ps
+mem ports    mem_rsp_data[43]    Walker memory-response register           +15.99 ps
+pt_in        pt_in_data[123]     First pass-through stage                  +7.68 ps
+csr ports    csr_wdata[19]       CSR write data register                   +8.04 ps
+rst          rst_csr_n           First stage of the CSR reset pipe         +19.48 ps
+scan         scan_in[7]          CSR write address register, scan input    +8.64 ps
+===========  ==================  ========================================  ==========
+
+The worst setup path at SS starts at an input: mem_req_ready into the
+walker's state register, +36.4 ps within the 444 ps budget.
+
+4 Power and drop
+================
+
+The sign-off's power on the bench's workload at TT is 153.5 mW, of which
+122.6 mW is the macros' estimate at 800 ps. The static drop with the ATC's
+feed points is 2.61% on VDD (18.3 mV, at the SRAM clock tree) and 2.16% on
+VSS (15.1 mV, at a tag macro of bank 0), against the limit of 3% for the
+block. The macro power rests on typical-only SRAM models and the scaled
+estimates of the locked limits, so these figures are estimates.
+
+5 Spare cells
+=============
+
+The layout holds 18 groups of spare cells for metal-only changes, 162 cells
+or 0.17% of the placed cells. Each group holds a tie-low cell, two INVx2,
+two NAND2x1, two NOR2x1, an AO22x1 and an SDFHx1 scan flop. The gates' inputs
+are tied low by the group's tie cell, and the gates and tie cells are
+dont_touch. The flops are clocked by the tree of clk_core (clk_csr for the
+CSR units) and are stitched into the scan chains. The groups are listed
+below with the span of their cells' places in um, read from the final DEF.
+
+=====  ===========================  ================  ================
+Group  Unit                         x                 y
+=====  ===========================  ================  ================
+0      g_bank[0].u_bank             76.36 to 77.06    87.48 to 88.29
+1      g_bank[1].u_bank             85.64 to 86.56    148.50 to 149.31
+2      g_bank[2].u_bank             203.42 to 205.04  140.40 to 140.94
+3      g_bank[3].u_bank             215.35 to 217.89  77.76 to 79.11
+4      g_dist_pipe[0].u_dist_pipe   162.70 to 165.94  95.58 to 96.93
+5      g_dist_pipe[1].u_dist_pipe   184.79 to 185.54  104.22 to 104.76
+6      g_req_port[0].u_req_port     101.36 to 102.44  38.34 to 38.88
+7      g_req_port[1].u_req_port     107.30 to 108.05  39.42 to 40.23
+8      g_req_port[2].u_req_port     106.54 to 108.11  40.50 to 41.85
+9      g_req_port[3].u_req_port     106.11 to 108.05  36.18 to 36.99
+10     g_rsp_port[0].u_rsp_port     145.48 to 146.61  14.85 to 15.39
+11     g_rsp_port[1].u_rsp_port     149.15 to 151.15  31.86 to 32.94
+12     g_rsp_port[2].u_rsp_port     183.44 to 184.95  27.81 to 29.16
+13     g_rsp_port[3].u_rsp_port     207.85 to 209.57  32.67 to 33.21
+14     u_csr_axi                    78.35 to 79.00    206.01 to 206.82
+15     u_csr_regs                   90.77 to 92.34    194.40 to 194.94
+16     u_passthrough                62.64 to 63.07    105.30 to 106.11
+17     u_walker                     130.57 to 131.49  145.53 to 146.88
+=====  ===========================  ================  ================
+
+The instance names are ``spare_N_inv_0``, ``spare_N_inv_1``,
+``spare_N_nand_0``, ``spare_N_nand_1``, ``spare_N_nor_0``, ``spare_N_nor_1``,
+``spare_N_mux_0``, ``spare_N_flop`` and ``spare_N_tie`` for group N.
+
+6 Scan and pins
+===============
+
+The 16 scan chains, their ports and the lockup latch in chain 7 are the
+ATC's, and each chain now holds the spare flops of its region. The pin
+order tables of the ATC apply unchanged. The sign-off's frozen check
+compares the speed grade's ports, pins, pin order and outline with the
+ATC's routed layout and found them equal.
+
+7 Hand-off views
+================
+
+``make atc1g25-views`` builds the GDS, LEF, Liberty at SS, TT and FF, the
+scan-inserted netlist, SPEF and SDC by mode from the speed grade's final
+database, and ``make atc1g25-views-compare`` times the Liberty models
+against the routed block at each corner. At the port paths listed the two
+agree within 0.4 ps. The LEF's pins and outline have not yet been compared
+with a LEF built from the ATC's layout.
