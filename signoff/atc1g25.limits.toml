@@ -66,6 +66,10 @@ load_ff = 5
 [limits]
 ir_drop_pct = 3
 
+# the drop is judged at the slow corner, 0.63 V, the condition of every target
+[power]
+corner = "SS"
+
 # signals on M1 to M7, supply straps on M8 and M9
 [routing]
 top_layer = "M7"
