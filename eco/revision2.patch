@@ -1,7 +1,7 @@
 diff -ruN -x '*.orig' a/rtl/atc.sv b/rtl/atc.sv
 --- a/rtl/atc.sv
 +++ b/rtl/atc.sv
-@@ -263,6 +263,7 @@
+@@ -267,6 +267,7 @@
    // events
    logic              hit_event  [NUM_BANKS];
    logic              miss_event [NUM_BANKS];
@@ -9,7 +9,7 @@ diff -ruN -x '*.orig' a/rtl/atc.sv b/rtl/atc.sv
    logic              walk_event;
    logic              root_miss_event;
    logic              fault_event;
-@@ -343,7 +344,8 @@
+@@ -348,7 +349,8 @@
        .sd_ctx         (sd_ctx),
        .sweep_done     (sweep_done[b]),
        .hit_event      (hit_event[b]),
@@ -19,7 +19,7 @@ diff -ruN -x '*.orig' a/rtl/atc.sv b/rtl/atc.sv
      );
    end
  
-@@ -506,6 +508,7 @@
+@@ -513,6 +515,7 @@
      .rsp_epoch_busy   (rsp_epoch_busy),
      .hit_event        (hit_event),
      .miss_event       (miss_event),

@@ -181,19 +181,23 @@ module atc
   // --------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic core_rst_early_n;
   logic csr_rst_n;
+  logic csr_rst_early_n;
   logic core_rst_active;
 
   atc_reset_pipe #(.STAGES(2)) u_core_reset (
-    .clk       (clk_core),
-    .rst_n_in  (rst_core_n),
-    .rst_n_out (core_rst_n)
+    .clk         (clk_core),
+    .rst_n_in    (rst_core_n),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early (core_rst_early_n)
   );
 
   atc_reset_pipe #(.STAGES(2)) u_csr_reset (
-    .clk       (clk_csr),
-    .rst_n_in  (rst_csr_n),
-    .rst_n_out (csr_rst_n)
+    .clk         (clk_csr),
+    .rst_n_in    (rst_csr_n),
+    .rst_n_out   (csr_rst_n),
+    .rst_n_early (csr_rst_early_n)
   );
 
   // core reset state seen by the CSR front end
@@ -286,6 +290,7 @@ module atc
     atc_req_port #(.PORT_ID(p)) u_req_port (
       .clk            (clk_core),
       .rst_n          (core_rst_n),
+      .rst_ready_n    (core_rst_early_n),
       .test_enable    (scan_en),
       .eng_req_valid  (req_valid[p]),
       .eng_req_ready  (req_ready[p]),
@@ -354,6 +359,7 @@ module atc
   atc_walker u_walker (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .rst_ready_n      (core_rst_early_n),
     .test_enable      (scan_en),
     .miss_valid       (miss_valid),
     .miss             (miss),
@@ -455,6 +461,7 @@ module atc
   atc_csr_axi u_csr_axi (
     .clk              (clk_csr),
     .rst_n            (csr_rst_n),
+    .rst_ready_n      (csr_rst_early_n),
     .test_enable      (scan_en),
     .core_rst_active  (core_rst_active),
     .csr_awvalid      (csr_awvalid),

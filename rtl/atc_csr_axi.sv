@@ -7,6 +7,7 @@ module atc_csr_axi
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_ready_n,
   input  logic        test_enable,
   input  logic        core_rst_active,
 
@@ -110,9 +111,6 @@ module atc_csr_axi
       in_flight   <= 1'b0;
       csr_bvalid  <= 1'b0;
       csr_rvalid  <= 1'b0;
-      csr_awready <= 1'b0;
-      csr_wready  <= 1'b0;
-      csr_arready <= 1'b0;
     end else begin
       aw_full     <= aw_held;
       w_full      <= w_held;
@@ -120,6 +118,17 @@ module atc_csr_axi
       in_flight   <= in_flight_next;
       csr_bvalid  <= b_waiting || (answer && cmd_write);
       csr_rvalid  <= r_waiting || (answer && !cmd_write);
+    end
+  end
+
+  // The readys fall one edge ahead of the reset behind them, so that no
+  // transfer is taken at the edge that clears the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_ready_n) begin
+      csr_awready <= 1'b0;
+      csr_wready  <= 1'b0;
+      csr_arready <= 1'b0;
+    end else begin
       csr_awready <= port_open && !aw_held && (!ar_held || w_held);
       csr_wready  <= port_open && !w_held && (!ar_held || aw_held);
       csr_arready <= port_open && !aw_held && !w_held && !ar_held;

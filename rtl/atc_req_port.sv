@@ -9,6 +9,7 @@ module atc_req_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_ready_n,
   input  logic                 test_enable,
 
   input  logic                 eng_req_valid,
@@ -240,10 +241,18 @@ module atc_req_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits       <= (SLOT_W + 1)'(NUM_SLOTS);
+      credits <= (SLOT_W + 1)'(NUM_SLOTS);
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  // Ready falls one edge ahead of the reset behind it, so that no lookup is
+  // taken at the edge that clears the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_ready_n) begin
       eng_req_ready <= 1'b0;
     end else begin
-      credits       <= credits_next;
       eng_req_ready <= ready_next;
     end
   end

@@ -9,7 +9,8 @@ module atc_reset_pipe
 ) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic [STAGES-1:0] stage;
@@ -22,5 +23,8 @@ module atc_reset_pipe
   end
 
   assign rst_n_out = stage[STAGES-1];
+
+  // the reset one edge ahead of rst_n_out, for the port readys
+  assign rst_n_early = stage[STAGES-2];
 
 endmodule

@@ -7,6 +7,7 @@ module atc_walker
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_ready_n,
   input  logic           test_enable,
 
   input  logic           miss_valid [NUM_BANKS],
@@ -438,11 +439,19 @@ module atc_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= rsp_take;
+    end
+  end
+
+  // Ready falls one edge ahead of the reset behind it, so that no response
+  // is taken at the edge that clears the walker.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_ready_n) begin
       mem_rsp_ready <= 1'b0;
-      rsp_valid_q   <= 1'b0;
     end else begin
       mem_rsp_ready <= 1'b1;
-      rsp_valid_q   <= rsp_take;
     end
   end
 
@@ -450,6 +459,7 @@ module atc_walker
   // Response check, one walk step
   // --------------------------------------------------------------------------
 
+  logic [NW-1:0]         walk_sent_q;
   walk_state_e           rsp_state;
   logic                  rsp_use;
   logic                  rsp_high;
@@ -462,7 +472,7 @@ module atc_walker
 
   always_comb begin
     rsp_state = walk_state_q[rsp_id_q];
-    rsp_use   = rsp_valid_q &&
+    rsp_use   = rsp_valid_q && walk_sent_q[rsp_id_q] &&
                 ((rsp_state == WS_CTX_WAIT) || (rsp_state == WS_L1_WAIT) || (rsp_state == WS_L2_WAIT));
     rsp_high  = (rsp_state == WS_CTX_WAIT) ? walk_ctx_q[rsp_id_q][0] : walk_seg_q[rsp_id_q][14];
     rsp_half  = rsp_high ? rsp_data_q[127:64] : rsp_data_q[63:0];
@@ -505,6 +515,38 @@ module atc_walker
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Outstanding reads
+  // --------------------------------------------------------------------------
+
+  // A walk enters its wait state when its read is loaded, which may be
+  // cycles before the handshake. A response counts only for a walk whose
+  // read was handshaken at an earlier edge and is not yet answered, and any
+  // other response is ignored. The handshake is registered first, so a
+  // response at the edge of the handshake is ignored too.
+  logic                  req_take_q;
+  logic [WALK_W-1:0]     req_take_id_q;
+
+  always_ff @(posedge clk) begin
+    req_take_id_q <= mem_req_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_take_q  <= 1'b0;
+      walk_sent_q <= '0;
+    end else begin
+      req_take_q <= mem_req_valid && mem_req_ready;
+      for (int w = 0; w < NW; w++) begin
+        if (req_take_q && (req_take_id_q == WALK_W'(w))) begin
+          walk_sent_q[w] <= 1'b1;
+        end else if (rsp_use && (rsp_id_q == WALK_W'(w))) begin
+          walk_sent_q[w] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Root-pointer cache port
   // ==========================================================================
@@ -521,7 +563,7 @@ module atc_walker
     for (int w = 0; w < NW; w++) begin
       root_req[w] = (walk_state_q[w] == WS_ROOT_REQ);
     end
-    root_write = rsp_valid_q && (rsp_state == WS_CTX_WAIT) && !rsp_err_q && ctx_entry_valid(rsp_half) &&
+    root_write = rsp_use && (rsp_state == WS_CTX_WAIT) && !rsp_err_q && ctx_entry_valid(rsp_half) &&
                  !walk_nofill_q[rsp_id_q];
     root_grant = (root_write || !(|root_req)) ? '0 : rr_walk(root_req, root_ptr_q);
     root_go    = |root_grant;
