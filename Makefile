@@ -29,6 +29,7 @@ all: bench
 -include perf/perf.mk
 -include tests/checks.mk
 -include tests/atc1g25.mk
+-include tests/directed.mk
 
 # ----------------------------------------------------------------------------
 # Verification
