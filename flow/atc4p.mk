@@ -169,4 +169,37 @@ signoff-atc4p: atc4p-gds
 atc4p-seeds: $(D4_DESIGN)
 	cd $(D4_SRC) && BUILD_DIR=$(abspath $(D4_DIR))/seeds THREADS=$(THREADS) bash tests/atc4p_seeds.sh
 
+# The workload run with its misses' contexts spread over all 4,096, at seeds
+# 1 to 4, one line a seed and the range. The rate is a measurement with no
+# target, so only a failed run or a missing figure fails.
+.PHONY: atc4p-spread
+
+D4_SPREAD_SEEDS := 1 2 3 4
+
+atc4p-spread: $(D4_DESIGN)
+	@cd $(D4_SRC) && out=$(abspath $(D4_DIR))/spread && mkdir -p $$out && failed=0 && rates="" && \
+	  for seed in $(D4_SPREAD_SEEDS); do \
+	    log=$$out/workload_spread_seed$$seed.log; \
+	    rm -f $$out/workload_spread.log $$log; \
+	    SEED=$$seed BUILD_DIR=$$out bash tests/run_bench.sh workload_spread > $$out/bench_seed$$seed.txt 2>&1; \
+	    status=$$?; \
+	    [ -f $$out/workload_spread.log ] && mv $$out/workload_spread.log $$log; \
+	    rate=$$(sed -n 's/^FIGURE spread_lookups_per_cycle \([0-9.]*\)$$/\1/p' $$log 2>/dev/null); \
+	    hit=$$(sed -n 's/^workload_spread hit_rate \([0-9.]*\)$$/\1/p' $$log 2>/dev/null); \
+	    root=$$(sed -n 's/^workload_spread root_pointer_hit_rate \([0-9.]*\)$$/\1/p' $$log 2>/dev/null); \
+	    walks=$$(sed -n 's/^workload_spread walks_per_cycle \([0-9.]*\)$$/\1/p' $$log 2>/dev/null); \
+	    if [ $$status -ne 0 ] || [ -z "$$rate" ] || [ -z "$$hit" ] || [ -z "$$root" ] || [ -z "$$walks" ]; then \
+	      failed=$$((failed + 1)); \
+	      echo "seed $$seed: run failed or figures missing (exit $$status), see $$out/bench_seed$$seed.txt"; \
+	      continue; \
+	    fi; \
+	    echo "seed $$seed: $$rate lookups a cycle, hit rate $$hit, root-pointer hit rate $$root, $$walks walks a cycle"; \
+	    rates="$$rates $$rate"; \
+	  done; \
+	  if [ -n "$$rates" ]; then \
+	    echo $$rates | awk '{ low = high = $$1; for (i = 2; i <= NF; i++) { if ($$i < low) low = $$i; if ($$i > high) high = $$i } \
+	      printf "range %s to %s lookups a cycle over %d seeds\n", low, high, NF }'; \
+	  fi; \
+	  if [ $$failed -ne 0 ]; then echo "$$failed seed(s) failed; logs in $$out"; exit 1; fi
+
 endif
