@@ -114,10 +114,29 @@ integration notes.
 
 Both resets are synchronous and active low, and each is sampled by its own clock.
 A reset must be held for at least 8 cycles of its clock. Inside the block each is
-registered and passed through a short reset pipeline, so the block enters and
-leaves reset two cycles after the port changes, and its readys rise one cycle
-after that. No port accepts a transfer while the logic
-behind it is in reset.
+registered and passed through a two-stage reset pipeline. No port accepts a
+transfer while the logic behind it is in reset.
+
+The edges of a core reset are listed below. Edge e0 is the first ``clk_core``
+edge that samples rst_core_n low and e1 the first that samples it high.
+
+=================================  ==============================================================
+Edges of clk_core                  Ports
+=================================  ==============================================================
+e0 + 2 to e1 + 2                   Every eng<i>_req_ready and mem_rsp_ready is 0
+e1 + 3                             A lookup or read response offered is taken
+at or before e0 + 2                A response or read request transferred is complete and correct
+e0 + 3 to e1 + 2                   eng<i>_rsp_valid and mem_req_valid are 0
+clk_csr edges after e0 + 2 and     csr_awready, csr_wready and csr_arready are 0
+before e1 + 5
+first clk_csr edge at or after     The CSR port takes its first transfer after a core reset alone
+e1 + 5
+=================================  ==============================================================
+
+The same edges hold on ``clk_csr`` for rst_csr_n alone, with c0 and c1 the first
+``clk_csr`` edges that sample it low and high. csr_awready, csr_wready and
+csr_arready are 0 from c0 + 2 to c1 + 2, and the first transfer is taken at
+c1 + 3 when no command is left in flight.
 
 The behaviour of each reset alone is given below.
 
@@ -126,12 +145,9 @@ Reset             Effect
 ================  ===========================================================================
 rst_core_n alone  Clears all lookup, walk, cache and register state (valid bits, counters,
                   context table base, shootdown state, parity status). Lookups and walks in
-                  flight are dropped and never answered. Every eng<i>_req_ready, mem_rsp_ready and the
-                  CSR port's readys fall within four cycles of the first edge that samples
-                  the reset, and stay 0 until the block has left it; a lookup accepted in
-                  those first cycles is dropped like any other in flight. A CSR command in
-                  flight at the core is answered with SLVERR. mem_req_valid and every
-                  eng<i>_rsp_valid are 0 from then until the block has left reset.
+                  flight are dropped and never answered, a lookup taken at e0 + 1 included.
+                  A CSR command that reaches the core in reset, one taken at e0 + 2
+                  included, is answered with SLVERR.
                   The memory subsystem is reset together with the core, so no read response
                   of a dropped walk arrives afterwards.
 rst_csr_n alone   Aborts the AXI4-Lite transaction in progress: it gets no response. A command
@@ -214,8 +230,9 @@ Code  Name      Meaning
 ====  ========  ==================================================================
 
 A fault (codes 2 to 6) is not cached: every later lookup of that key walks again.
-A parity error in a cached descriptor is not returned: the way is invalidated and
-the lookup is walked.
+A fetched descriptor with a parity error ends its walk with PARITY, whatever its
+fields. A parity error in a cached descriptor is not returned: the way is
+invalidated and the lookup is walked.
 
 4 Descriptor and translation
 ============================
@@ -283,8 +300,11 @@ level-2 table to 256 KiB, so each address is a concatenation. The context table
 base (CTX_BASE) is aligned to 32 KiB.
 
 The block caches context entries in a root-pointer cache of 512 entries (two ways
-of 256 sets on context bits 7:0). A walk whose context hits there reads two
-entries; otherwise it reads three.
+of 256 sets on context bits 7:0). A context read caches only the walk's own entry,
+not the other entry of its 16 bytes. A walk whose context hits there reads two
+entries; otherwise it reads three. A walk whose context entry another walk is
+reading waits for that read, looks up the cache again and reads two entries. If
+that read ends in an error, the waiting walk reads the context entry itself.
 
 At most eight walks are outstanding, one per read id. Misses of one key that meet
 an outstanding walk of that key wait for it and read no memory. A read that
@@ -296,8 +316,9 @@ ends it with PARITY.
 
 Requests carry a 16-byte aligned address and an id (0 to 7); no two outstanding
 requests share an id. Responses may return in any order and are matched by id. A
-response with an id that has no outstanding request is ignored. mem_rsp_ready is 1
-outside reset. mem_req_valid is held with stable address and id until
+response with an id that has no outstanding request is ignored. A read is
+outstanding from the edge after its handshake to its response, so a response at
+the edge of the handshake is ignored as well. mem_rsp_ready is 1 outside reset. mem_req_valid is held with stable address and id until
 mem_req_ready.
 
 7 CSR port and registers
@@ -308,7 +329,9 @@ mem_req_ready.
 
 The CSR port is AXI4-Lite with 32-bit data and 12-bit byte addresses; bits 1:0 of
 the address are ignored. The block handles one transaction at a time. The write
-address and write data may arrive in either order or together. A write and a read
+address and write data may arrive in either order or together. No read address is
+taken while half of a write is held, and a read address held alone keeps the
+write channels waiting until the read is answered. A write and a read
 offered in the same cycle are served write first. Each access is carried to the
 core and answered from there, so a transaction takes a few cycles of both clocks.
 A read returns the register's value at the core at the time the access is
@@ -331,13 +354,15 @@ Offset  Name             Access  Reset       Fields
                                              per port (16), [23:16] walks (8)
 0x010   CTX_BASE_LO      RW      0           [31:15] CTX_BASE bits 31:15; [14:0] read 0
 0x014   CTX_BASE_HI      RW      0           [15:0] CTX_BASE bits 47:32; [31:16] read 0
-0x020   SD_CMD           RW      0           Write: [11:0] context to shoot down. Read: the
-                                             last context written
+0x020   SD_CMD           RW      0           Write: [11:0] context to shoot down. Read:
+                                             [11:0] the last context written, [31:12] read 0
 0x024   SD_STATUS        RO      0           [0] busy, [31:16] completed shootdowns (wraps)
 0x030   CNT_HITS         RW      0           Lookups that hit in a bank
 0x034   CNT_MISSES       RW      0           Lookups that missed in a bank, forced and parity
                                              misses included
-0x038   CNT_WALKS        RW      0           Walks started
+0x038   CNT_WALKS        RW      0           Walks started. A walk starts when the walker
+                                             takes its miss, which may be some cycles before
+                                             its first read
 0x03C   CNT_ROOT_MISSES  RW      0           Context table reads
 0x040   CNT_FAULTS       RW      0           Walks ended with a fault
 0x044   CNT_WALK_BUSY    RW      0           Sum over cycles of the walks active
@@ -351,11 +376,17 @@ The derivative atc4p has the registers of revision 2 and reads 0x41544302 in ID.
 Its CONFIG reads 0x00081404, with 4 distribution pipelines and 20 credits per
 port.
 
-Byte strobes apply to CTX_BASE_LO, CTX_BASE_HI and PARITY_STATUS. Any write to
-SD_CMD starts a shootdown (strobes ignored). Any write to a counter clears it. The
-counters are 32 bits wide and wrap. A lookup that misses is counted once in
-CNT_MISSES when it leaves its bank; lookups that wait for another walk are not
-counted in CNT_WALKS.
+Byte strobes apply to CTX_BASE_LO, CTX_BASE_HI and PARITY_STATUS. A write of
+CTX_BASE leaves the root-pointer cache as it is. Software shoots down each context
+whose entry moves. Any write to SD_CMD starts a shootdown (strobes ignored).
+
+Any write to a counter clears it. An event in the cycle in which a clear is
+performed is not counted. The counters are 32 bits wide and wrap. A lookup that
+misses is counted once in CNT_MISSES when it leaves its bank; lookups that wait for
+another walk are not counted in CNT_WALKS. A walk is active, for CNT_WALK_BUSY and
+WALKS_ACTIVE, from the edge at which the walker takes its miss until its
+memory-read id is freed: after its 16-cycle linger, or in atc4p when it moves into
+a linger register.
 
 7.3 Parity status
 -----------------
@@ -436,8 +467,10 @@ CSR access against a CSR reset                        The transaction is aborted
 Parity error in a cached descriptor                   The way is invalidated and the lookup is walked; the engine sees the
                                                       walked result. In revision 2 the bank's PARITY_STATUS bit is set.
 PARITY_STATUS clear against a new error (rev. 2)      The new error wins: the bit stays set.
-Parity error in a fetched descriptor                  PARITY to every lookup of that walk; nothing cached.
-Memory response with an error                         MEMERR to every lookup of that walk; nothing cached.
+Parity error in a fetched descriptor                  PARITY to every lookup of that walk; no descriptor cached; a valid
+                                                      context entry read by the walk stays in the root-pointer cache.
+Memory response with an error                         MEMERR to every lookup of that walk; no descriptor cached; a valid
+                                                      context entry read by the walk stays in the root-pointer cache.
 Memory responses out of order                         Matched by id; the order of walk completion is free.
 Responses of one port                                 Any order, matched by tag.
 ====================================================  ==========================================================================

@@ -150,6 +150,12 @@ the context table), the level-1 entry and the descriptor. At its end every
 entry parked on it goes to the pool with its result, and a good descriptor is
 sent to the bank's fill path.
 
+A walk enters its wait state when its read is loaded into the request
+register, which can be cycles before the handshake. A bit a walk marks its
+read as outstanding from the edge after the handshake until its response is
+used, and a response counts only for a walk with that bit set. Any other
+response is ignored.
+
 A walk is freed only when its fill has been taken, no entry is parked on it and
 16 cycles have passed since it ended. Misses that compared before the fill was
 written and reach the walker within that time park on it. A miss that reaches
@@ -186,6 +192,12 @@ readys stay low until the answer toggle equals the request toggle. A core reset
 alone copies the request toggle into the answer toggle and answers a command in
 flight with SLVERR. The request toggle is cleared only when both domains are in
 reset.
+
+Every ready of the block, those of the engine request ports, mem_rsp_ready and
+the AXI readys, is cleared by the first stage of its reset pipeline as well as
+the second, one edge ahead of the logic behind it. No transfer is then taken at
+the edge that resets that logic, and the edges at which the block leaves reset
+are those of the second stage (interface specification, section 2.2).
 
 2 Sizes and margins
 ===================
