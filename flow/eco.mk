@@ -158,6 +158,13 @@ eco-views-compare: eco-views
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/atc-eco1
 
+.PHONY: eco1-early
+
+# The early sign-off of the patched copy's synthesized netlist, as CI runs it.
+eco1-early: eco-synth
+	signoff run signoff/atc_eco1.toml --early $(ECO_DIR)/synth/atc.v -D atc=$(ATC_DIR) -D eco=$(ECO_DIR) \
+	  --out $(BUILD)/signoff/ci-early-eco1
+
 signoff-eco1: $(ECO_FINAL)/atc.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \

@@ -32,6 +32,14 @@ step() {
 
 
 # ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+
+# Made once here, because the shells below would otherwise make the copy of
+# revision 2 at the same time.
+step sources make eco-src atc4p-src atc1g25-src
+
+# ----------------------------------------------------------------------------
 # Derivative atc4p, revision 2 and the benches, beside the rest
 # ----------------------------------------------------------------------------
 
@@ -57,6 +65,27 @@ derivative() {
 }
 derivative > "$LOGS/atc4p.out" 2>&1 &
 derivative_pid=$!
+
+# ----------------------------------------------------------------------------
+# Speed grade atc1g25 and the early sign-off of revision 2, beside the rest
+# ----------------------------------------------------------------------------
+
+# The directed port tests on the sources of all four levels, the speed
+# grade's lock, design and bench on its copy, its runs in the simulator, the
+# lock-step run against revision 2 on every run's stimulus (the parity run's
+# included) and its early sign-off, then the early sign-off of revision 2's
+# synthesized netlist. A third shell, reported at the end like the second.
+speed_grade() {
+  step directed make directed eco1-directed atc4p-directed atc1g25-directed
+  step atc1g25-function bash -c "make atc1g25-src && signoff run signoff/atc1g25.toml --only lock,design,bench -D atc1g25=$BUILD/atc1g25 -D atc=$BUILD/atc --out $BUILD/signoff/ci-atc1g25"
+  step atc1g25-bench-sim make atc1g25-bench-sim
+  step atc1g25-lockstep make atc1g25-lockstep
+  step atc1g25-early make atc1g25-early
+  step eco1-early make eco1-early
+  echo "$passed $failed ${failed_steps[*]:-}" > "$LOGS/atc1g25.count"
+}
+speed_grade > "$LOGS/atc1g25.out" 2>&1 &
+speed_grade_pid=$!
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants
@@ -89,6 +118,17 @@ if [ -s "$LOGS/atc4p.count" ]; then
   failed=$((failed + more_failed))
 else
   echo "FAIL  atc4p  (its steps left no count)"
+  failed=$((failed + 1))
+fi
+
+wait "$speed_grade_pid"
+cat "$LOGS/atc1g25.out"
+if [ -s "$LOGS/atc1g25.count" ]; then
+  read -r more_passed more_failed more_steps < "$LOGS/atc1g25.count"
+  passed=$((passed + more_passed))
+  failed=$((failed + more_failed))
+else
+  echo "FAIL  atc1g25  (its steps left no count)"
   failed=$((failed + 1))
 fi
 
