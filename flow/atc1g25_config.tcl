@@ -15,15 +15,6 @@
 set outline_held_reason "since the outline is atc's, derived at atc's first placement, for the drop-in"
 
 # ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-
-# The M9 straps between the stacks get stacks over the macros as well
-# (flow/pdn.tcl), on both rails, since the macros draw more current at the
-# faster clock (specification, section on the speed grade).
-set macro_split_stacks  1
-
-# ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 

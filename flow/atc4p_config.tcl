@@ -13,11 +13,3 @@
 # derivative's own netlist: 18,403.1 um2 of cells with their scan twins.
 set core_size           {308.88 220.32}
 
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-
-# The M9 straps between the stacks get stacks over the macros as well
-# (flow/pdn.tcl), which halves the drop inside the tag macros, the highest
-# current density of the block (specification, sections 3.4 and 9.8).
-set macro_split_stacks  1

@@ -139,6 +139,12 @@ set macro_strap_spacing   1.0
 set mesh_cut_pitch    0.114
 set stack_columns     4
 
+# The M9 straps between the stacks get stacks over the macros as well
+# (flow/pdn.tcl), on both rails. At the slow corner the macros' fixed power
+# draws more current, and the single-cut stacks over the macros' bar centres
+# carry most of their drop.
+set macro_split_stacks 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
