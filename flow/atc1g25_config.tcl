@@ -15,6 +15,18 @@
 set outline_held_reason "since the outline is atc's, derived at atc's first placement, for the drop-in"
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Each stack's single V5 cut becomes a row of three, and each stack over a
+# tag macro gets a copy on either side under its M9 strap (flow/pdn.tcl). At
+# SS the tag macros farthest from the bump rows were over the drop limit.
+set stack_v5_cuts      3
+set macro_side_stacks  {fakeram7_128x64}
+set macro_side_offset  0.55
+set macro_side_edge    2.0
+
+# ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 

@@ -493,6 +493,136 @@ if {[info exists macro_split_stacks] && $macro_split_stacks} {
   puts "pdn: $copied stack shapes copied under the M9 straps between the stacks over the macros"
 }
 
+# ----------------------------------------------------------------------------
+# Side stacks over the small macros
+# ----------------------------------------------------------------------------
+
+# The tag macros draw the highest current density of the block, and at SS
+# the drop inside them, through the stacks over their bars, still reached
+# the limit with a stack under every M9 strap. Where a design lists masters
+# in macro_side_stacks, each stack over such a macro gets a copy on either
+# side under the same M9 strap, from the M4 bar up to M8. A copy lands on
+# the wide M8 strap where its stack does, and otherwise on the stack's own
+# M8 piece, which is widened to the strap's width. Copies stay clear of the
+# macro's edges, where its signal pins are reached.
+if {[info exists macro_side_stacks] && [llength $macro_side_stacks]} {
+  set side      [dbu $macro_side_offset]
+  set edge_keep [dbu $macro_side_edge]
+  set sided 0
+  foreach net_name {VDD VSS} {
+    set net   [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes {}
+    foreach other_swire [$net getSWires] {
+      foreach sbox [$other_swire getWires] {
+        set layers [shape_layers $sbox]
+        if {[lindex $layers 0] ni {M4 M5 M6 M7 M8}} continue
+        if {[$sbox isVia] && [lindex $layers end] eq "M9"} continue
+        if {![$sbox isVia] && ([$sbox xMax] - [$sbox xMin] > [dbu 0.5] || [$sbox yMax] - [$sbox yMin] > [dbu 0.5])} continue
+        lappend shapes $sbox
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $macro_side_stacks} continue
+      set box [$inst getBBox]
+      set mx0 [expr {[$box xMin] + $edge_keep}]
+      set mx1 [expr {[$box xMax] - $edge_keep}]
+      # the stacks over this macro, by their centre
+      set columns [dict create]
+      foreach sbox $shapes {
+        if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+        if {[$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} continue
+        dict lappend columns [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] $sbox
+      }
+      dict for {centre sboxes} $columns {
+        set bar_via 0
+        set pad ""
+        foreach sbox $sboxes {
+          set layers [shape_layers $sbox]
+          if {[$sbox isVia] && [lindex $layers 0] eq "M4"} { set bar_via 1 }
+          if {![$sbox isVia] && [lindex $layers 0] eq "M8"} { set pad $sbox }
+        }
+        if {!$bar_via} continue
+        set made {}
+        foreach dx [list [expr {-$side}] $side] {
+          set x0 [expr {min(0, $dx) + [tcl::mathfunc::min {*}[lmap sbox $sboxes {$sbox xMin}]]}]
+          set x1 [expr {max(0, $dx) + [tcl::mathfunc::max {*}[lmap sbox $sboxes {$sbox xMax}]]}]
+          if {$x0 < $mx0 || $x1 > $mx1} continue
+          foreach sbox $sboxes {
+            if {$sbox eq $pad} continue
+            if {[$sbox isVia]} {
+              set via [$sbox getBlockVia]
+              if {$via eq "NULL"} { set via [$sbox getTechVia] }
+              set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2 + $dx}]
+              set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+              odb::dbSBox_create $swire $via $cx $cy STRIPE
+            } else {
+              odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $dx}] [$sbox yMin] \
+                  [expr {[$sbox xMax] + $dx}] [$sbox yMax] [$sbox getWireShapeType]
+            }
+          }
+          lappend made $dx
+          incr sided
+        }
+        # the M8 piece reaches every copy
+        if {$pad ne "" && [llength $made]} {
+          set px0 [expr {[$pad xMin] + min(0, [tcl::mathfunc::min {*}$made])}]
+          set px1 [expr {[$pad xMax] + max(0, [tcl::mathfunc::max {*}$made])}]
+          odb::dbSBox_create $swire [$pad getTechLayer] $px0 [$pad yMin] $px1 [$pad yMax] [$pad getWireShapeType]
+        }
+      }
+    }
+  }
+  puts "pdn: $sided side stacks over the macros of $macro_side_stacks"
+}
+
+# ----------------------------------------------------------------------------
+# V5 cuts of the stacks
+# ----------------------------------------------------------------------------
+
+# pdngen gives every stack a single V5 cut, which holds more than half of
+# the stack's resistance (11.8 of about 20 ohm) and most of the drop inside
+# the tag macros. Its M5 and M6 pieces are as long as the stack's other
+# cuts, so where a design sets stack_v5_cuts each single V5 becomes a row of
+# that many cuts of the same size and rule, at the stacks' cut pitch.
+if {[info exists stack_v5_cuts] && $stack_v5_cuts > 1} {
+  set rows_of [dict create]
+  foreach via [$block getVias] {
+    if {![string match via5_6_* [$via getName]] || ![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[$params getNumCutRows] * [$params getNumCutCols] != 1} continue
+    set name [$via getName]_x$stack_v5_cuts
+    set row [$block findVia $name]
+    if {$row eq "NULL"} {
+      $params setNumCutCols $stack_v5_cuts
+      set row [odb::dbVia_create $block $name]
+      $row setViaParams $params
+      $row setViaGenerateRule [$via getViaGenerateRule]
+    }
+    dict set rows_of $via $row
+  }
+  set widened 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || ![dict exists $rows_of [$sbox getBlockVia]]} continue
+        set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        set type [$sbox getWireShapeType]
+        set row [dict get $rows_of [$sbox getBlockVia]]
+        odb::dbSBox_destroy $sbox
+        set wide [odb::dbSBox_create $swire $row $cx $cy $type]
+        if {([$wide xMin] + [$wide xMax]) / 2 != $cx || ([$wide yMin] + [$wide yMax]) / 2 != $cy} {
+          error "a V5 row at ($cx, $cy) is not centred on its stack"
+        }
+        incr widened
+      }
+    }
+  }
+  puts "pdn: $widened stack V5 vias made rows of $stack_v5_cuts cuts"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
