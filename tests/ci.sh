@@ -76,7 +76,7 @@ derivative_pid=$!
 # included) and its early sign-off, then the early sign-off of revision 2's
 # synthesized netlist. A third shell, reported at the end like the second.
 speed_grade() {
-  step directed make directed eco1-directed atc4p-directed atc1g25-directed
+  step directed make directed directed-cases eco1-directed atc4p-directed atc1g25-directed
   step atc1g25-function bash -c "make atc1g25-src && signoff run signoff/atc1g25.toml --only lock,design,bench -D atc1g25=$BUILD/atc1g25 -D atc=$BUILD/atc --out $BUILD/signoff/ci-atc1g25"
   step atc1g25-bench-sim make atc1g25-bench-sim
   step atc1g25-lockstep make atc1g25-lockstep
