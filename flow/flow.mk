@@ -223,29 +223,33 @@ signoff-atc: $(FINAL_DIR)/atc.gds
 	  signoff run signoff/atc.toml -D atc=$(ATC_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  exit $$status
 
-# Every level. The three layouts are built first, the ECO and the derivative
-# side by side. Then revision 1 and revision 2 are signed off side by side,
-# each of them at about 17 GB, and the derivative alone with more cores,
-# since its sign-off reached 26.4 GiB and two beside it would leave no
-# margin in the machine's 48 GiB. Each level's log and peak memory are written
-# to $(BUILD)/signoff.
+# Every level. The layouts are built first, the ECO, the derivative and the
+# speed grade side by side. Then each level is signed off alone, since one
+# sign-off reached 26 GiB by the summed bound and a second beside it ran the
+# machine's 48 GiB out of memory. Each level's log and peak memory are
+# written to $(BUILD)/signoff.
 SIGNOFF_JOBS_ALONE ?= 8
+SIGNOFF_LEVELS     := atc atc-eco1 atc1g25 atc4p
 
 signoff: $(FINAL_DIR)/atc.gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	  $(MAKE) --no-print-directory eco-gds > $(BUILD)/signoff/eco1-layout.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory atc1g25-gds > $(BUILD)/signoff/atc1g25-layout.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory atc4p-gds > $(BUILD)/signoff/atc4p-layout.log 2>&1 || status=1; \
 	  wait $$eco || status=1; \
-	  bash tests/peak_memory.sh $(BUILD)/signoff/atc.memory \
-	    $(MAKE) --no-print-directory signoff-atc > $(BUILD)/signoff/atc.log 2>&1 & first=$$!; \
-	  bash tests/peak_memory.sh $(BUILD)/signoff/atc-eco1.memory \
-	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/atc-eco1.log 2>&1 || status=1; \
-	  wait $$first || status=1; \
-	  bash tests/peak_memory.sh $(BUILD)/signoff/atc4p.memory \
-	    $(MAKE) --no-print-directory signoff-atc4p SIGNOFF_JOBS=$(SIGNOFF_JOBS_ALONE) \
-	    > $(BUILD)/signoff/atc4p.log 2>&1 || status=1; \
-	  for level in atc atc-eco1 atc4p; do \
+	  wait $$grade || status=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    case $$level in \
+	      atc)      target=signoff-atc ;; \
+	      atc-eco1) target=signoff-eco1 ;; \
+	      *)        target=signoff-$$level ;; \
+	    esac; \
+	    bash tests/peak_memory.sh $(BUILD)/signoff/$$level.memory \
+	      $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(SIGNOFF_JOBS_ALONE) \
+	      > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  done; \
+	  for level in $(SIGNOFF_LEVELS); do \
 	    echo "== $$level"; grep -E '^(PASS|FAIL|OPEN) |SIGNOFF |failed|^ci:|case ' $(BUILD)/signoff/$$level.log | tail -n 40; \
 	    tail -n 1 $(BUILD)/signoff/$$level.memory; \
 	  done; \
