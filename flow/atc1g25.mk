@@ -135,6 +135,19 @@ atc1g25-views: atc1g25-gds
 atc1g25-views-compare: atc1g25-views
 	@$(G_MAKE) views-compare VIEW_LEVEL=atc1g25
 
+# The speed grade's abstract against atc's: outline and every signal pin's
+# place, layer and direction must be equal. The case moves one pin and must
+# fail.
+.PHONY: atc1g25-lef-compare atc1g25-lef-compare-cases
+
+atc1g25-lef-compare: atc1g25-views views
+	python3 flow/lef_compare.py $(ATC_DIR)/views/atc.lef $(G_DIR)/views/atc.lef
+
+atc1g25-lef-compare-cases: views
+	@mkdir -p $(G_DIR)/cases
+	sed -f tests/cases/lef_moved_pin.sed $(ATC_DIR)/views/atc.lef > $(G_DIR)/cases/moved_pin.lef
+	@$(call expect_failure,python3 flow/lef_compare.py $(ATC_DIR)/views/atc.lef $(G_DIR)/cases/moved_pin.lef,$(G_DIR)/cases/moved_pin.txt,clk_core one um east)
+
 # ----------------------------------------------------------------------------
 # Sign-off of the speed grade
 # ----------------------------------------------------------------------------
