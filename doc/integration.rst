@@ -70,11 +70,13 @@ block's drop again with its own feed points.
 ----------------------------
 
 The specification's limit of 3% per rail is the block's own static drop,
-from ideal bumps to the cells and macros. The drop of the chip above the bumps
-(package, bumps and any chip grid) adds to it and must be budgeted by the chip.
-The block's own drop in the release run (layout of commit 94df569) is 2.89%
-on VDD and 2.64% on VSS, at the tag macros, so the chip's drop above the bumps
-must stay within what its own budget leaves after the block's share.
+from ideal bumps to the cells and macros, at SS, 0.63 V (18.9 mV). The drop of
+the chip above the bumps (package, bumps and any chip grid) adds to it and
+must be budgeted by the chip. The block's own drop in the sign-off of both
+revisions' layouts of commit 298a8fc is 2.90% (18.2 mV) on VDD, at bank 2's
+tag macro 0, and 2.39% (15.0 mV) on VSS, at bank 0's tag macro 0, at the
+workload's power at SS (134.0 mW). The chip's drop above the bumps must stay
+within what its own budget leaves after the block's share.
 
 3 Clocks
 ========
@@ -114,14 +116,15 @@ arcs of the pin, indexed by the transition at the pin. A chip clock tree that
 balances the block's clock pins against the neighbours' registers must take
 this latency as the pins' insertion delay, because the port budgets of section
 5 count from the clock's arrival at the block's port registers. The figures
-below (ps) are read from the released models (layout of commit 94df569), at a
-rising input with 20 ps transition.
+below (ps) are read from the models of revision 2's layout of commit 298a8fc
+(``make eco-views``), at a rising input with 20 ps transition. Those of
+revision 1's layout (``make views``) lie within 0.05 ps of them.
 
 ========  ======  ======  ======  ======  ======  ======
 Clock     SS min  SS max  TT min  TT max  FF min  FF max
 ========  ======  ======  ======  ======  ======  ======
-clk_core  155.5   240.4   124.8   188.4   108.0   161.4
-clk_csr   152.7   169.3   119.5   131.9   101.8   112.1
+clk_core  156.5   232.5   125.6   182.0   108.7   158.2
+clk_csr   165.8   183.6   129.7   143.4   110.7   122.2
 ========  ======  ======  ======  ======  ======  ======
 
 4 Resets
@@ -130,8 +133,9 @@ clk_csr   152.7   169.3   119.5   131.9   101.8   112.1
 Both resets are synchronous and active low. rst_core_n is sampled by clk_core
 and rst_csr_n by clk_csr, and each must be held for at least 8 cycles of its
 clock with that clock running. The block enters and leaves reset two cycles
-after its reset port changes, and no port accepts a transfer while the logic
-behind it is in reset.
+after its reset port changes, and its readys are 0 from one cycle earlier, so
+no port accepts a transfer while the logic behind it is in reset. The edges
+are given in section 2.2 of the ATC interface specification.
 
 At power-on both resets must be asserted together, for at least 8 cycles of
 clk_csr, because the command handshake between the two clock domains is
@@ -165,19 +169,18 @@ and output delay is 0. The pass-through bus takes exactly two clk_core cycles
 from pt_in to pt_out and never stalls, so the neighbours fix their own latency
 on it.
 
-The block's own hold margin at its inputs is small on the memory-read port.
+The block's own hold margin at its inputs is small on the pass-through input.
 The worst hold slack at FF that sign-off found from an input port into the
-block is listed below for each revision, from the sign-off run of both
-layouts at commit a3aaf76. Chip timing must keep at least this
-margin on those ports at flat timing: a top that adds hold uncertainty or a
-faster clock arrival at the block than the constraints assume fails there
-first.
+block is listed below for each revision, from the sign-off of both layouts of
+commit 298a8fc. Chip timing must keep at least this margin on those ports at
+flat timing: a top that adds hold uncertainty or a faster clock arrival at
+the block than the constraints assume fails there first.
 
 ========  ==================  ==========================================  ============
 Revision  Port                Endpoint                                    Hold at FF
 ========  ==================  ==========================================  ============
-1.0       mem_rsp_data[92]    Walker memory-response register             +4.97 ps
-1.1       mem_rsp_data[92]    Walker memory-response register             +4.77 ps
+1         pt_in_data[139]     First pass-through stage                    +5.03 ps
+2         pt_in_data[139]     First pass-through stage                    +6.31 ps
 ========  ==================  ==========================================  ============
 
 The hold margins of the derivative ``atc4p`` are given for each port group in
@@ -304,6 +307,14 @@ Release   Revision  Layout
 1.1       2         ECO of the 1.0 layout (commit a3aaf76), signed off at level
                     ``atc-eco1``
 ========  ========  ===============================================================
+
+Both releases carry two faults at the ports: a memory response on an id with
+no outstanding read can be taken as a walk's answer, and the readys are 1 at
+the edge at which the logic behind them is reset. The layouts of both
+revisions at commit 298a8fc carry the mended RTL and the grid for the drop at
+SS, and are signed off at their levels, but are not yet a release. Their pins
+and pin order are those of release 1.0 (``make pin-order`` gave the tables of
+section 10 unchanged).
 
 The derivative ``atc4p`` (ATC design specification, section 9) has the ports,
 the pin order along each edge, the clocks, resets and scan ports of revision 2,

@@ -100,24 +100,24 @@ below with the span of their cells' places in um, read from the final DEF.
 =====  ===========================  ================  ================
 Group  Unit                         x                 y
 =====  ===========================  ================  ================
-0      g_bank[0].u_bank             76.36 to 77.06    87.48 to 88.29
-1      g_bank[1].u_bank             85.64 to 86.56    148.50 to 149.31
-2      g_bank[2].u_bank             203.42 to 205.04  140.40 to 140.94
-3      g_bank[3].u_bank             215.35 to 217.89  77.76 to 79.11
-4      g_dist_pipe[0].u_dist_pipe   162.70 to 165.94  95.58 to 96.93
-5      g_dist_pipe[1].u_dist_pipe   184.79 to 185.54  104.22 to 104.76
-6      g_req_port[0].u_req_port     101.36 to 102.44  38.34 to 38.88
-7      g_req_port[1].u_req_port     107.30 to 108.05  39.42 to 40.23
-8      g_req_port[2].u_req_port     106.54 to 108.11  40.50 to 41.85
-9      g_req_port[3].u_req_port     106.11 to 108.05  36.18 to 36.99
-10     g_rsp_port[0].u_rsp_port     145.48 to 146.61  14.85 to 15.39
-11     g_rsp_port[1].u_rsp_port     149.15 to 151.15  31.86 to 32.94
-12     g_rsp_port[2].u_rsp_port     183.44 to 184.95  27.81 to 29.16
-13     g_rsp_port[3].u_rsp_port     207.85 to 209.57  32.67 to 33.21
-14     u_csr_axi                    78.35 to 79.00    206.01 to 206.82
-15     u_csr_regs                   90.77 to 92.34    194.40 to 194.94
-16     u_passthrough                62.64 to 63.07    105.30 to 106.11
-17     u_walker                     130.57 to 131.49  145.53 to 146.88
+0      g_bank[0].u_bank             78.79 to 79.54    88.02 to 88.83
+1      g_bank[1].u_bank             84.35 to 85.00    151.74 to 152.55
+2      g_bank[2].u_bank             203.85 to 204.61  156.60 to 157.41
+3      g_bank[3].u_bank             220.70 to 221.51  75.06 to 75.87
+4      g_dist_pipe[0].u_dist_pipe   166.16 to 167.18  93.96 to 94.77
+5      g_dist_pipe[1].u_dist_pipe   190.35 to 191.16  105.30 to 106.11
+6      g_req_port[0].u_req_port     86.18 to 87.43    51.84 to 52.38
+7      g_req_port[1].u_req_port     112.48 to 114.05  51.30 to 52.11
+8      g_req_port[2].u_req_port     120.04 to 121.28  51.84 to 52.92
+9      g_req_port[3].u_req_port     121.34 to 122.36  52.11 to 52.65
+10     g_rsp_port[0].u_rsp_port     110.92 to 111.78  16.74 to 17.82
+11     g_rsp_port[1].u_rsp_port     140.62 to 141.97  17.82 to 18.36
+12     g_rsp_port[2].u_rsp_port     179.77 to 180.52  44.01 to 44.82
+13     g_rsp_port[3].u_rsp_port     206.06 to 206.77  25.92 to 26.73
+14     u_csr_axi                    76.14 to 76.95    206.82 to 207.63
+15     u_csr_regs                   88.45 to 89.37    193.59 to 194.94
+16     u_passthrough                63.50 to 64.26    105.03 to 105.57
+17     u_walker                     128.90 to 129.92  147.96 to 148.50
 =====  ===========================  ================  ================
 
 The instance names are ``spare_N_inv_0``, ``spare_N_inv_1``,

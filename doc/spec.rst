@@ -275,25 +275,25 @@ macros' M4 supply pins. The static drop limit is 3% of the supply on each rail,
 at the workload's power with 4.0 mW for each 256x128, 2.0 mW for each 128x64 and
 2.5 mW for each 256x64 macro (53 mW of macros in all).
 
-The drop analysis runs at the typical corner, 0.70 V, so the limit is 21 mV
-on each rail. The current map at the workload's power (138.5 mW) is listed
-below.
+The drop analysis runs at the slow corner, 0.63 V, the condition of every
+target, so the limit is 18.9 mV on each rail. The current map at the
+workload's power at that corner (134.0 mW) is listed below.
 
 =============================  ==========  ============  ==========  =================
 Load                           Power (mW)  Current (mA)  Area (um2)  Density (uA/um2)
 =============================  ==========  ============  ==========  =================
-256x128 macro, each            4.0         5.7           1,404       4.1
-128x64 macro, each             2.0         2.9           361         7.9
-256x64 macro, each             2.5         3.6           702         5.1
-Standard cells                 85.5        122           44,712      2.7
-Bank block (four macros)       12.0        17.1          5,053       3.4
+256x128 macro, each            4.0         6.3           1,404       4.5
+128x64 macro, each             2.0         3.2           361         8.8
+256x64 macro, each             2.5         4.0           702         5.7
+Standard cells                 81.0        129           44,712      2.9
+Bank block (four macros)       12.0        19.0          5,053       3.8
 =============================  ==========  ============  ==========  =================
 
 The chip feeds each rail from bumps 50 um apart in both directions, the two
 rails' arrays offset by half a pitch, each bump through a 16 um pad onto the
 M9 straps of its net beneath. A bump so serves 2,500 um2, about 7 mA of cells
-or 8.5 mA of a bank block. Where the core ends beyond the last bump row, the
-area grows to 50 x 70 um, and at a corner to 62.5 x 62.5 um (13 mA over a
+or 9.5 mA of a bank block. Where the core ends beyond the last bump row, the
+area grows to 50 x 70 um, and at a corner to 62.5 x 62.5 um (15 mA over a
 bank).
 
 The sign-off's rules give M8 and M9 0.401 ohm a square, and a cut 6.3 ohm on
@@ -328,18 +328,20 @@ bump row, a strip of depth L adds J R L^2 / 2.
 =========================================  ==============  =========
 Part of the path                           Worst case      Drop (mV)
 =========================================  ==============  =========
-Spreading from a bump                      Corner bank     5
-Strip beyond the last bump row (45 um)     Tag column      7
-Stacks and M4 bars into a tag macro        2.9 mA          3
+Spreading from a bump                      Corner bank     5.5
+Strip beyond the last bump row (45 um)     Tag column      7.5
+Stacks and M4 bars into a tag macro        3.2 mA          3.5
 Rails and stacks to a cell                                 1
-Sum                                                        16
+Sum                                                        17.5
 =========================================  ==============  =========
 
-The routed trials of the grid and their measured drops are recorded in the
-runs. The measured worst points are the tag macros beyond the last bump row,
-at 20.2 mV on VDD and 18.5 mV on VSS, so the estimate above is low there by
-about 4 mV. The derivative's drop map (section 9.8) places most of that
-excess in the stacks and bars inside the macro, which the table puts at 3 mV.
+The measured worst points are the tag macros beyond the last bump row. Each
+macro therefore gets a stack under every M9 strap of its net that crosses
+it, which halves the way from the bars near its centre to the grid
+(``macro_split_stacks``, ``flow/config.tcl``). With it the sign-off measured
+2.90% (18.2 mV) on VDD and 2.39% on VSS at SS. The derivative and the speed
+grade draw more current and also widen each stack's V5 cut into a row of
+three and add side stacks over the tag macros (sections 9.8 and 10.5).
 
 4 Clocking
 ==========
@@ -448,28 +450,27 @@ by hierarchical reference. The sign-off's bench may not reach inside the
 design, so that run is part of ``make bench`` and ``make bench-sim`` only, and
 the sign-off's bench, coverage and mutant runs leave it out.
 
-Four mutants of the sign-off's mutant check survive every run of its bench.
-Three of them change no output for any sequence of transfers at the ports, and
-the fourth changes only an outcome that the interface specification leaves
-free. They are listed below by their number in the check's report, with the
-reason.
+Four mutants of the sign-off's mutant check survive every run of its bench,
+the same at levels atc and atc-eco1. Two of them change no output for any
+sequence of transfers at the ports, one changes only an outcome that the
+interface specification leaves free, and one needs a response that the bench
+never sends. They are listed below by their number in the check's report,
+with the reason.
 
 ======  ========================================  ==========================================
 Number  Mutant                                    Reason
 ======  ========================================  ==========================================
-111     ``mark_taken`` of a bank ignores a        A parity clear needs a cached descriptor
-        parity clear, so a fill's valid-bit       with a parity error. Every descriptor
-        mark made in the cycle of the clear is    written to the macros comes from a walk
-        lost                                      that checked its parity, and a fetched
-                                                  descriptor with an error is not cached.
-                                                  The parity run catches it: the key filled
-                                                  as the error is recorded must hit after.
+93      The response check ignores the walk's     The bench answers every read once, so no
+        outstanding-read bit                      response comes on an id without an
+                                                  outstanding read. The directed stray
+                                                  response test fails on this edit
+                                                  (``make directed-cases``).
 18      The pseudo-LRU bits of one set are not    The victim is read only when all four
         loaded during a core reset                ways are valid. The reset clears the
                                                   valid bits, so every way has been filled
                                                   since, and those fills have written all
                                                   three bits.
-105     The stage-1 clock enable of pipeline 0    The extra loads come only while the
+106     The stage-1 clock enable of pipeline 0    The extra loads come only while the
         is raised whenever a bank is routed to    stage's valid bit is 0, and stage 2 loads
         it                                        only from a valid stage 1.
 11      The clock of one set's valid-bit gate     The set's valid bits change half a cycle
@@ -905,18 +906,25 @@ the macro, and which bars near it the wide M8 straps had cleared, set how
 much each macro dropped; that, not the distance to the bumps, made the north
 tag macros worse.
 
-The tag macros have the highest current density of the block (7.9 uA/um2),
-so the derivative's grid adds stacks where they draw it: every M9 strap
-between the stacks that crosses a macro gets the stacks of its net down to
-the macro's M4 bars as well, copied from the nearest stacked strap of its net
-over the same macro (``macro_split_stacks`` in ``flow/atc4p_config.tcl``).
-Each macro so has about twice the stacks of each net, in columns 2.5 um
-from the old ones. The copies take room on M5 to M7 over the macros only,
-where signals may still pass; the rows keep all their tracks, and the router
-left no marker. The M9 straps did not move, so the feed points are unchanged. The grid of atc does not set it and
-its database is unchanged. With it, the worst drop is 2.21% (15.5 mV) on VDD,
-at bank 2's descriptor macro, and 2.59% (18.1 mV) on VSS, at bank 2's tag
-macro, both within the limit (``runs/atc4p_first.rst``, section 6).
+The tag macros have the highest current density of the block (8.8 uA/um2
+at SS), so the grid adds stacks where they draw it: every M9 strap between
+the stacks that crosses a macro gets the stacks of its net down to the
+macro's M4 bars as well, copied from the nearest stacked strap of its net
+over the same macro (``macro_split_stacks``, section 3.4). Each macro so has
+about twice the stacks of each net, in columns 2.5 um from the old ones. The
+copies take room on M5 to M7 over the macros only, where signals may still
+pass; the rows keep all their tracks. The M9 straps did not move, so the
+feed points are unchanged.
+
+At SS the derivative's tag macro 0 of bank 2, 35 um beyond the last VSS bump
+row of its taller die, still dropped 3.20% on VSS with those stacks. Each
+stack's single V5 cut holds more than half of its resistance, so the
+derivative makes it a row of three cuts of the same rule on the stack's own
+M5 and M6 pieces (``stack_v5_cuts``), and gives each stack over a tag macro
+a copy on either side under its M9 strap, clear of the macro's edges by
+2 um (``macro_side_stacks``). With both, the worst drop at SS is 2.63% on
+VDD, at bank 3's descriptor macro, and 2.82% on VSS, at bank 2's tag macro
+(``runs/ports_and_drop.rst``).
 
 The 16 scan chains stay within one flop of each other, with a lockup latch
 where a chain passes from one clock to the other. Each chain's clk_core flops
@@ -1063,10 +1071,12 @@ held as given, so the speed grade's starting utilization is reported against
 50% and not derived again. The floorplan check holds the core to atc's
 290.52 x 207.36 um.
 
-Power on the workload rises with the clock, from 138.4 mW at atc to about
-154 mW. The macro power for the drop is atc's estimate scaled by 1.25 /
-1.125 (4.445, 2.223 and 2.778 mW). The power grid takes via stacks over the
-macros on both rails, as the derivative atc4p does, with atc's feed points.
+Power on the workload at SS rises with the clock, from 134.0 mW at atc to
+149.3 mW. The macro power for the drop is atc's estimate scaled by 1.25 /
+1.125 (4.445, 2.223 and 2.778 mW). The power grid is atc's with the
+derivative's three V5 cuts and side stacks over the tag macros (section 9.8),
+with atc's feed points, since with atc's grid alone its tag macro 0 of bank
+2 dropped 3.21% on VDD at SS.
 The clock trees, clock gates, 16 scan chains and lockup latch keep atc's
 structure.
 

@@ -4,37 +4,37 @@ atc,bench_hit_latency_cycles,15
 atc,bench_hit_latency_spread_cycles,0
 atc,bench_passthrough_latency_cycles,2
 atc,bench_sustained_lookups_per_cycle,1.941
-atc,cell_area_um2,16029.8
+atc,cell_area_um2,16031.6
 atc,core_area_um2,60242.2
 atc,die_area_um2,62411.7
 atc,excepted_endpoints,0
 atc,exceptions,2
-atc,hold_slack_ns,0.004969
+atc,hold_slack_ns,0.005034
 atc,period_ns,0.8889
-atc,power_mw,138.447
-atc,setup_slack_ns,0.040097
+atc,power_mw,134.025
+atc,setup_slack_ns,0.048635
 atc,sustained_rate_ratio,1.07833
-atc,synth_cells,86111
-atc,timed_endpoints,109770
-atc,wire_length_um,1.02956e+06
+atc,synth_cells,86242
+atc,timed_endpoints,109818
+atc,wire_length_um,1.03191e+06
 atc-eco1,bench_dist_pipelines,2
 atc-eco1,bench_hit_latency_cycles,15
 atc-eco1,bench_hit_latency_spread_cycles,0
 atc-eco1,bench_passthrough_latency_cycles,2
 atc-eco1,bench_sustained_lookups_per_cycle,1.941
-atc-eco1,cell_area_um2,16038.7
+atc-eco1,cell_area_um2,16039.6
 atc-eco1,core_area_um2,60242.2
 atc-eco1,die_area_um2,62411.7
 atc-eco1,excepted_endpoints,0
 atc-eco1,exceptions,2
-atc-eco1,hold_slack_ns,0.004774
+atc-eco1,hold_slack_ns,0.006309
 atc-eco1,period_ns,0.8889
-atc-eco1,power_mw,138.456
-atc-eco1,setup_slack_ns,0.040088
+atc-eco1,power_mw,134.029
+atc-eco1,setup_slack_ns,0.047409
 atc-eco1,sustained_rate_ratio,1.07833
-atc-eco1,synth_cells,86233
-atc-eco1,timed_endpoints,109790
-atc-eco1,wire_length_um,1.03345e+06
+atc-eco1,synth_cells,86306
+atc-eco1,timed_endpoints,109838
+atc-eco1,wire_length_um,1.03439e+06
 atc1g25,bench_dist_pipelines,2
 atc1g25,bench_hit_latency_cycles,15
 atc1g25,bench_hit_latency_spread_cycles,0
