@@ -8,9 +8,10 @@ pipelines) implemented for a core clock of 1.25 GHz. It replaces ``atc`` and
 and feed points are those of the ATC, so the ATC's integration notes and
 pin order tables apply unchanged except where this note says otherwise. Its
 design is given in the ATC design specification, section 10. Figures below
-come from the whole sign-off run of the speed grade (``signoff run
-signoff/atc1g25.toml``, layout built from commit 29aedc4, run on
-2026-12-22), and the hand-off views from ``make atc1g25-views``.
+come from the whole sign-off of the speed grade (``make signoff-atc1g25``,
+layout built from commit 86180d7), and the hand-off views from ``make
+atc1g25-views`` on the same layout. The ATC's figures are those of its
+layout of commit 298a8fc.
 
 1 Differences from atc
 ======================
@@ -22,16 +23,16 @@ Item                             atc                 atc1g25
 ===============================  ==================  ==================
 clk_core, clk_csr                888.9, 1,777.8 ps   800.0, 1,600.0 ps
 Port budgets outside the block   355, 444, 800 ps    355, 444, 800 ps
-Power on the workload (TT)       138.4 mW            153.5 mW
-Static drop, VDD and VSS         2.89%, 2.64%        2.61%, 2.16%
-Cells at synthesis               86,111              85,927
+Power on the workload (SS)       134.0 mW            149.3 mW
+Static drop at SS, VDD and VSS   2.90%, 2.39%        2.82%, 2.06%
+Cells at synthesis               86,242              86,164
 Spare cell groups                none                18 (162 cells)
 ID and CONFIG                    revision 2's        revision 2's
 ===============================  ==================  ==================
 
-The power grid has via stacks over the macros on both rails, so its straps
-on M8 and M9 differ from atc's inside the outline. The supply pins and feed
-points are atc's.
+The power grid has three V5 cuts in every stack and side stacks over the tag
+macros (ATC design specification, section 10.5), so its vias differ from
+atc's inside the outline. Its straps, supply pins and feed points are atc's.
 
 2 Clocks
 ========
@@ -47,8 +48,8 @@ figures.
 ========  ========  ========  ========  ======================
 Clock     SS        TT        FF        Port skew at SS
 ========  ========  ========  ========  ======================
-clk_core  236.8 ps  182.8 ps  154.6 ps  14.1 ps (2,031 regs)
-clk_csr   197.2 ps  152.1 ps  128.7 ps  1.8 ps (101 regs)
+clk_core  229.0 ps  176.9 ps  149.3 ps  14.3 ps (2,034 regs)
+clk_csr   172.3 ps  132.9 ps  112.3 ps  2.3 ps (101 regs)
 ========  ========  ========  ========  ======================
 
 3 Port timing
@@ -65,25 +66,24 @@ timing at FF.
 ===========  ==================  ========================================  ==========
 Ports        Worst port          Endpoint                                  Hold at FF
 ===========  ==================  ========================================  ==========
-eng ports    eng3_req_gaddr[55]  Request port 3, queue entry 1             +14.01 ps
-mem ports    mem_rsp_data[43]    Walker memory-response register           +15.99 ps
-pt_in        pt_in_data[123]     First pass-through stage                  +7.68 ps
-csr ports    csr_wdata[19]       CSR write data register                   +8.04 ps
-rst          rst_csr_n           First stage of the CSR reset pipe         +19.48 ps
-scan         scan_in[7]          CSR write address register, scan input    +8.64 ps
+eng ports    eng3_req_gaddr[28]  Request port 3, queue entry 1             +6.84 ps
+mem ports    mem_rsp_data[125]   Walker memory-response register           +15.62 ps
+pt_in        pt_in_data[84]      First pass-through stage                  +7.77 ps
+csr ports    csr_wstrb[3]        CSR write strobe register                 +8.52 ps
+rst          rst_csr_n           First stage of the CSR reset pipe         +10.71 ps
+scan         scan_in[8]          Bank 1's miss skid register, scan input   +13.31 ps
 ===========  ==================  ========================================  ==========
 
-The worst setup path at SS starts at an input: mem_req_ready into the
-walker's state register, +36.4 ps within the 444 ps budget.
+The worst setup path at SS lies inside the block, in distribution pipeline
+0 (+48.7 ps).
 
 4 Power and drop
 ================
 
-The sign-off's power on the bench's workload at TT is 153.5 mW, of which
-122.6 mW is the macros' estimate at 800 ps. The static drop with the ATC's
-feed points is 2.61% on VDD (18.3 mV, at the SRAM clock tree) and 2.16% on
-VSS (15.1 mV, at a tag macro of bank 0), against the limit of 3% for the
-block. The macro power rests on typical-only SRAM models and the scaled
+The sign-off's power on the bench's workload at SS is 149.3 mW. The static
+drop at SS with the ATC's feed points is 2.82% on VDD (17.8 mV, at tag macro
+0 of bank 1) and 2.06% on VSS (13.0 mV, at tag macro 0 of bank 0), against
+the limit of 3% (18.9 mV) for the block. The macro power rests on typical-only SRAM models and the scaled
 estimates of the locked limits, so these figures are estimates.
 
 5 Spare cells
@@ -140,5 +140,7 @@ ATC's routed layout and found them equal.
 scan-inserted netlist, SPEF and SDC by mode from the speed grade's final
 database, and ``make atc1g25-views-compare`` times the Liberty models
 against the routed block at each corner. At the port paths listed the two
-agree within 0.4 ps. The LEF's pins and outline have not yet been compared
-with a LEF built from the ATC's layout.
+agree within 0.4 ps on the layout of commit 29aedc4; the comparison was not
+run again on the new layout. ``make atc1g25-lef-compare`` compares the
+speed grade's LEF with one built from the ATC's layout: both are 294.84 x
+211.68 um with 1,576 signal pins equal in place, layer and direction.

@@ -40,18 +40,18 @@ atc1g25,bench_hit_latency_cycles,15
 atc1g25,bench_hit_latency_spread_cycles,0
 atc1g25,bench_passthrough_latency_cycles,2
 atc1g25,bench_sustained_lookups_per_cycle,1.941
-atc1g25,cell_area_um2,16025.8
+atc1g25,cell_area_um2,16011.7
 atc1g25,core_area_um2,60242.2
 atc1g25,die_area_um2,62411.7
 atc1g25,excepted_endpoints,0
 atc1g25,exceptions,2
-atc1g25,hold_slack_ns,0.007682
+atc1g25,hold_slack_ns,0.00684
 atc1g25,period_ns,0.8
-atc1g25,power_mw,153.483
-atc1g25,setup_slack_ns,0.036398
-atc1g25,synth_cells,85927
-atc1g25,timed_endpoints,109826
-atc1g25,wire_length_um,1.03124e+06
+atc1g25,power_mw,149.331
+atc1g25,setup_slack_ns,0.0487
+atc1g25,synth_cells,86164
+atc1g25,timed_endpoints,109874
+atc1g25,wire_length_um,1.01006e+06
 atc4p,bench_dist_pipelines,4
 atc4p,bench_hit_latency_cycles,15
 atc4p,bench_hit_latency_spread_cycles,0
