@@ -5,7 +5,10 @@ ATC4P integration notes
 The ATC4P is the derivative ``atc4p`` of the ATC (ATC design specification,
 section 9). It is the block of revision 2 with four distribution pipelines, 20
 response credits a port and request queues three deep, held to 3.0 lookups a
-cycle sustained. Like the ATC it is a hardened, flat block on ASAP7 that runs
+cycle sustained where most misses' contexts hit in the root-pointer cache, as
+in the testbench's workload (256 live contexts, at most two a root-pointer
+set). With the misses' contexts spread over all 4,096 it sustains 2.40 to 2.59
+lookups a cycle (section 11.3). Like the ATC it is a hardened, flat block on ASAP7 that runs
 at 1.125 GHz, and it contains about 139,000 standard cells and 18 SRAM macros.
 Its top cell is named ``atc``, as that of the ATC, so a chip that holds both
 must rename one of them. It is handed to chip integration with its GDS,
@@ -13,10 +16,15 @@ abstract LEF, Liberty timing models, the scan-inserted netlist, parasitics and
 the SDC of each mode. This document states what the chip must provide at the
 block and what it can rely on.
 
-The figures are those of the layout built from commit f75290d. Each table
-names the run it was read from: the hand-off views of that layout (section
-9), or its whole sign-off at level ``atc4p`` (``make signoff-atc4p``, run at
-commit 9eaa484).
+The figures are those of the layout built from commit f75290d unless a
+table names another. Each table names the run it was read from: the hand-off
+views of that layout (section 9), or its whole sign-off at level ``atc4p``
+(``make signoff-atc4p``, run at commit 9eaa484). The layout of commit 86180d7
+carries the mended walker and readys and the grid of section 11.2, and its
+static drop, power and main figures (sections 2.3, 2.4 and 11.3) come from
+its own whole sign-off. Its hand-off views were not built again, so the clock
+latency, port hold margins and views of this document are those of the
+layout of commit f75290d.
 
 1 Outline and pins
 ==================
@@ -108,29 +116,27 @@ analyse the block's drop again with its own feed points.
 ----------------------------
 
 The limit of 3% per rail is the block's own static drop, from ideal bumps to
-the cells and macros, at the typical corner (0.70 V, so 21 mV). The drop of
-the chip above the bumps (package, bumps and any chip grid) adds to it and
-must be budgeted by the chip. The block's own drop in its whole sign-off
-(layout of commit f75290d) is listed below.
+the cells and macros, at SS (0.63 V, so 18.9 mV). The drop of the chip above
+the bumps (package, bumps and any chip grid) adds to it and must be budgeted
+by the chip. The block's own drop in its whole sign-off (layout of commit
+86180d7) is listed below.
 
 =====  ================  ================================================
 Rail   Drop              Worst point
 =====  ================  ================================================
-VDD    2.21% (15.5 mV)   Descriptor macro 0 of bank 2, at 302.68, 180.38 um
-VSS    2.59% (18.2 mV)   Tag macro 0 of bank 2, at 259.24, 211.30 um
+VDD    2.63% (16.6 mV)   Descriptor macro 0 of bank 3, at 302.68, 44.06 um
+VSS    2.82% (17.8 mV)   Tag macro 0 of bank 2, at 259.24, 211.30 um
 =====  ================  ================================================
 
-The macros are the worst points on both rails. The worst standard cells,
-read from the same run's drop maps, stand at 14.2 mV on VDD and 13.5 mV on
-VSS. The chip's drop above the bumps must stay within what its own budget
-leaves after the block's share.
+The macros are the worst points on both rails. The chip's drop above the
+bumps must stay within what its own budget leaves after the block's share.
 
 2.4 Power on the workload
 -------------------------
 
-The block draws 150.8 mW at TT in functional mode on the sign-off's workload
-run, from its whole sign-off (layout of commit f75290d). The ATC draws 138.5
-mW on the same measure (release 1.1). The figure rests on the macro estimates
+The block draws 144.8 mW at SS in functional mode on the sign-off's
+workload run, from its whole sign-off (layout of commit 86180d7). The ATC
+draws 134.0 mW on the same measure (revision 2, layout of commit 298a8fc). The figure rests on the macro estimates
 of section 8, and the drop analysis of section 2.3 draws the same power.
 
 3 Clocks
@@ -232,7 +238,7 @@ on it.
 The block's own hold margin at its inputs is listed below for each port
 group, as the worst hold slack at FF in functional mode from an input port of
 the group into the block. The figures come from the timing reports of the
-derivative's whole sign-off (layout of commit f75290d). Chip timing must keep
+derivative's whole sign-off (layout of commit 86180d7). Chip timing must keep
 at least this margin on those ports at flat timing: a top that adds hold
 uncertainty or a faster clock arrival at the block than the constraints
 assume fails first on the group with the least.
@@ -240,12 +246,12 @@ assume fails first on the group with the least.
 ===========  ==================  ==========================================  ============
 Ports        Worst port          Endpoint                                    Hold at FF
 ===========  ==================  ==========================================  ============
-eng ports    eng3_req_gaddr[16]  Ingress entry of request port 3             +10.13 ps
-mem ports    mem_rsp_data[106]   Walker memory-response register             +12.90 ps
-pt_in        pt_in_data[105]     First pass-through stage                    +9.22 ps
-csr ports    csr_awaddr[6]       CSR write address register                  +9.69 ps
-rst          rst_csr_n           First stage of the CSR reset pipe           +21.79 ps
-scan         scan_in[9]          First flop of chain 9, in bank 2            +21.35 ps
+eng ports    eng3_req_gaddr[21]  Ingress entry of request port 3             +7.60 ps
+mem ports    mem_rsp_data[87]    Walker memory-response register             +11.09 ps
+pt_in        pt_in_data[180]     First pass-through stage                    +6.52 ps
+csr ports    csr_wdata[0]        CSR write data register                     +7.17 ps
+rst          rst_csr_n           First stage of the CSR reset pipe           +14.12 ps
+scan         scan_in[10]         First flop of chain 10, in bank 2           +21.15 ps
 ===========  ==================  ==========================================  ============
 
 The figures are the least slack over the endpoints whose worst hold path
@@ -441,58 +447,57 @@ that of the ATC (294.84 x 211.68 um). The floorplan is that of the ATC scaled
 to it, with the four pipelines spread across the width between the pool and
 the response ports.
 
-The supply grid follows the rule of the ATC and adds via stacks over the
-macros (``macro_split_stacks`` in ``flow/atc4p_config.tcl``). Every M9 strap
-that crosses a macro between the stacked straps gets the stacks of its net
-down to the macro's M4 bars, copied from the nearest stacked strap of its net
-over the same macro. Each macro so has about twice the stacks of each net.
-The M9 straps do not move, so the feed points follow the rule of section 2.2.
-The grid of the ATC does not set the switch.
+The supply grid follows the rule of the ATC, with a stack under every M9
+strap that crosses a macro (``macro_split_stacks``, ``flow/config.tcl``). At
+SS the tag macros farthest from the VSS bump rows were still over the limit,
+so the derivative also widens each stack's single V5 cut into a row of three
+and gives every stack over a tag macro a copy on either side under its M9
+strap (``stack_v5_cuts`` and ``macro_side_stacks`` in
+``flow/atc4p_config.tcl``). The M9 straps do not move, so the feed points
+follow the rule of section 2.2.
 
 11.3 Figures
 ------------
 
-The main figures of the derivative are listed below beside those of release
-1.1 of the ATC (recorded sign-off figures of its layout, commit a3aaf76).
+The main figures of the derivative are listed below beside those of revision
+2 of the ATC (recorded sign-off figures of its layout, commit 298a8fc).
 
 ==============================  ====================  ====================
-Figure                          ATC, release 1.1      ATC4P
+Figure                          ATC, revision 2       ATC4P
 ==============================  ====================  ====================
 Distribution pipelines          2                     4
 Sustained lookups a cycle       1.941                 3.065
 Hit latency, spread             15 cycles, 0          15 cycles, 0
-Synthesized cells               86,233                117,715
-Registers                       25,566                31,148
-Placed cells                    102,063               138,961
+Synthesized cells               86,306                117,683
+Registers                       25,578                31,160
+Placed cells                    102,829               137,269
 Die area                        62,411.7 um2          70,357.2 um2
-Setup at SS, func               +40.09 ps             +42.84 ps
-Hold at FF, func and shift      +4.77 ps              +8.73 ps
-Static drop, VDD                2.89% (20.2 mV)       2.21% (15.5 mV)
-Static drop, VSS                2.64% (18.5 mV)       2.59% (18.2 mV)
-Power on the workload           138.5 mW              150.8 mW
+Setup at SS, func               +47.41 ps             +45.15 ps
+Hold at FF, func and shift      +6.31 ps              +6.52 ps
+Static drop at SS, VDD          2.90% (18.2 mV)       2.63% (16.6 mV)
+Static drop at SS, VSS          2.39% (15.0 mV)       2.82% (17.8 mV)
+Power on the workload at SS     134.0 mW              144.8 mW
 ==============================  ====================  ====================
 
 The derivative's column comes from its whole sign-off (layout of commit
-f75290d). The sustained rate is that of the testbench's workload in the
-sign-off's bench group, where the locked limits ask at least 3.0. The worst
-hold at FF lies inside the block, and the least margin at a port is that of
-section 5.
+86180d7). The sustained rate is that of the testbench's workload in the
+sign-off's bench group, where the locked limits ask at least 3.0. With the
+misses' contexts spread over all 4,096 (``make atc4p-spread``, seeds 1 to 4,
+50-cycle reads, hit rate 0.979 to 0.981) most walks miss the root-pointer
+cache, the walker holds 7.9 of its 8 walks, and the RTL sustains 2.397 to
+2.593 lookups a cycle. The least hold margin at a port is that of section 5.
 
 11.4 Status
 -----------
 
 The derivative is signed off as a level of its own, ``atc4p``, by
 ``signoff/atc4p.toml`` with the locked limits of ``signoff/atc4p.limits.toml``.
-The whole sign-off of the layout of commit f75290d ended in SIGNOFF PASS, with
-28 checks passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable. It proved the routed netlist equal to the synthesized one. Of the
-project's own checks on the same layout, the four-state runs, the SLVT share,
-both clock trees and the scan shift through all 16 chains passed, and the
-floorplan and scan check passes since it follows the clock inverters that
-repair can put on a scan net. The project's equivalence check of the final
-netlist against the derivative's RTL proves it EQUIVALENT with an x of the RTL
-taken as don't-care: the walker's source codes 12 to 15, which no parked
-entry holds, read x, and with x held free the proof ended inconclusive. The
-derivative is released as 1.2: one ``make signoff`` with the release bars on
-a fresh clone of commit 88d1f41 rebuilt this layout byte for byte (DEF) and
-ended in SIGNOFF PASS at ``atc4p``, as at ``atc`` and ``atc-eco1``.
+The whole sign-off of the layout of commit 86180d7 (``make signoff-atc4p``
+with ``--record``) ended in SIGNOFF PASS, with 28 checks passed and frozen,
+antenna, rebuilt, levels, faults and record not applicable, after the
+project's own checks on the same layout passed. The project's equivalence
+check of the final netlist against the derivative's RTL takes an x of the
+RTL as don't-care: the walker's source codes 12 to 15, which no parked entry
+holds, read x, and with x held free the proof ended inconclusive. Release
+1.2 is the layout of commit 88d1f41, which carries the two port faults
+mended since (ATC interface specification, sections 2.2 and 6).

@@ -52,6 +52,10 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 `atc1g25_layout`_ (repair)     repair           +11.0      0.0        -4.2      --        --     --
 `atc1g25_layout`_ (29aedc4)    global route     +27.5      0.0        +11.1     0         --     --
 `atc1g25_layout`_ (29aedc4)    sign-off         +36.4      0.0        +7.7      0         0      16,026
+`ports_and_drop`_ (atc)        sign-off         +48.6      0.0        +5.0      0         0      16,032
+`ports_and_drop`_ (atc-eco1)   sign-off         +47.4      0.0        +6.3      0         0      16,040
+`ports_and_drop`_ (atc1g25)    sign-off         +48.7      0.0        +6.8      0         0      16,012
+`ports_and_drop`_ (atc4p)      sign-off         +45.2      0.0        +6.5      0         0      20,747
 =============================  ===============  =========  =========  ========  ========  =====  ==============
 
 .. _placement_first: placement_first.rst
@@ -68,6 +72,7 @@ Record                         Stage reached    WNS (ps)   TNS (ps)   Hold      
 .. _atc1g25_paths: atc1g25_paths.rst
 .. _atc1g25_lockstep: atc1g25_lockstep.rst
 .. _atc1g25_layout: atc1g25_layout.rst
+.. _ports_and_drop: ports_and_drop.rst
 
 The views row gives OpenSTA's slack on the routed netlist with the views'
 own parasitics and SDC. The power grid rows give the router's slack on the

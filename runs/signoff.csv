@@ -57,15 +57,15 @@ atc4p,bench_hit_latency_cycles,15
 atc4p,bench_hit_latency_spread_cycles,0
 atc4p,bench_passthrough_latency_cycles,2
 atc4p,bench_sustained_lookups_per_cycle,3.065
-atc4p,cell_area_um2,20819.4
+atc4p,cell_area_um2,20747
 atc4p,core_area_um2,68052.4
 atc4p,die_area_um2,70357.2
 atc4p,excepted_endpoints,0
 atc4p,exceptions,2
-atc4p,hold_slack_ns,0.008725
+atc4p,hold_slack_ns,0.006519
 atc4p,period_ns,0.8889
-atc4p,power_mw,150.768
-atc4p,setup_slack_ns,0.042839
-atc4p,synth_cells,117715
-atc4p,timed_endpoints,132162
-atc4p,wire_length_um,1.33492e+06
+atc4p,power_mw,144.846
+atc4p,setup_slack_ns,0.045151
+atc4p,synth_cells,117683
+atc4p,timed_endpoints,132210
+atc4p,wire_length_um,1.35138e+06
